@@ -1,0 +1,239 @@
+Hogfish-TDEC interface
+======================
+
+A copy of ``tdec`` sits in a row of sixteen. It forwards both column buses from west to east, takes the
+symbols and configuration packets that carry its own channel number off the inbound bus, and puts its
+decoded words into idle slots of the outbound bus. Everything here is seen at the ports, so a testbench can
+be written from this page and the reference model alone. All times are in cycles of ``clk``, and "cycle n"
+means the clock edge at which a register samples.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - the only clock, 900 MHz in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - synchronous reset, active low
+   * - ``id``
+     - in
+     - 4
+     - south
+     - channel number strap, tied off by the top
+   * - ``ib_w``
+     - in
+     - 55
+     - west
+     - inbound bus from the west neighbour
+   * - ``ib_e``
+     - out
+     - 55
+     - east
+     - inbound bus to the east neighbour
+   * - ``ob_w``
+     - in
+     - 38
+     - west
+     - outbound bus from the west neighbour
+   * - ``ob_e``
+     - out
+     - 38
+     - east
+     - outbound bus to the east neighbour
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, and test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - scan chain outputs
+
+Inbound bus
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:0
+     - payload: slot m count in bits 3m+2:3m for a symbol, or a packet's data
+   * - 51:48
+     - channel number
+   * - 53:52
+     - type: 0 symbol, 1 first symbol of a frame, 2 LLR table, 3 control word
+   * - 54
+     - valid
+
+A transfer is a cycle with valid at 1. The copy takes a transfer whose channel equals ``id`` and ignores
+all others, including every transfer seen while it is in reset.
+
+``ib_e`` is ``ib_w`` delayed by exactly 2 cycles, in every field and in every cycle, whatever the channel,
+the type, the valid bit or the reset.
+
+Configuration packets
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - payload
+     - after reset
+   * - 2, LLR table
+     - entry k (0 to 7) in bits 6k+5:6k, a signed 6-bit LLR
+     - entry k = 4k (0, 4, 8, ... 28)
+   * - 3, control word
+     - iterations I in bits 3:0 (1 to 15, and 0 is taken as 1); bits 47:4 are ignored
+     - I = 12
+
+A packet applies to every frame whose first symbol is taken on a later cycle. Each frame keeps the table
+and the iteration count that were in force at its first symbol, so a packet that arrives while a frame is
+loading or decoding changes nothing for that frame.
+
+Frames
+------
+
+A frame is a first symbol (type 1) followed by 1,259 symbols (type 0) of the same channel. Transfers of
+other channels may come between them, and so may this channel's packets. Symbol t of the frame is the t-th
+symbol taken, counting the first symbol as 0.
+
+The copy has two frame buffers. At any time each is free, loading, full (waiting for the decoder) or
+decoding. A buffer becomes free when its decoding ends, before its decoded words have left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - first symbol, a buffer free, no frame loading
+     - a new frame starts loading into a free buffer
+   * - first symbol while a frame is loading
+     - the loading frame is discarded, and the new frame starts loading into the same buffer
+   * - first symbol, no buffer free and no frame loading
+     - the new frame is discarded; loading resumes only at a later first symbol
+   * - symbol while a frame is loading
+     - stored as the frame's next symbol; the 1,260th symbol makes the buffer full
+   * - symbol while no frame is loading
+     - ignored (this covers extra symbols after the 1,260th and the rest of a discarded frame)
+   * - buffer full and the decoder idle
+     - decoding starts; frames are decoded in the order they were completed
+   * - a loading frame reaches word 256 - 20/P while the output unit still has to read decisions from
+       that buffer
+     - the loading frame is discarded, as if it had found no buffer free, and the decoded words still leave
+       in full
+
+A frame of I iterations takes at most 2I x 1,364 + 200 cycles to decode at P = 1 (2I x 734 + 200 at
+P = 2). Frames whose first symbols are spaced at least that far apart are never discarded for want of a
+buffer. A third frame that starts while the first is decoding and the second is full is always discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - minimum spacing at P = 1
+   * - 1
+     - 2,928
+   * - 2
+     - 5,656
+   * - 4
+     - 11,112
+   * - 8
+     - 22,024
+   * - 12
+     - 32,936
+   * - 15
+     - 41,120
+
+Outbound bus
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - 32 decoded bits, the earliest in bit 0
+   * - 35:32
+     - channel number (``id`` of the copy that sent the word)
+   * - 36
+     - last word of a frame
+   * - 37
+     - valid
+
+A decoded frame leaves as 79 words that carry u(0) to u(2517) in order. Words 0 to 77 hold 32 bits each,
+and word 78, the only one with bit 36 set, holds u(2496) to u(2517) in bits 21:0, with bits 31:22 at 0.
+Frames leave in the order they were decoded, and the words of one frame never interleave with another
+frame's words from the same copy.
+
+``ob_e`` is ``ob_w`` delayed by exactly 2 cycles whenever that word was valid. When it was not valid (an
+idle slot) and the copy has a word waiting, the copy puts its word in that slot instead. Otherwise the idle
+word passes unchanged. The copy never delays or drops a valid word from the west, so its own words wait for
+idle slots as long as the west keeps the bus busy.
+
+Reset
+-----
+
+The copy has one clock domain and one reset. A cycle in which ``rst_n`` is sampled at 0 puts the copy in
+reset: both buffers become free, any frame being loaded, decoded or sent is abandoned, and the configuration
+returns to its values after reset. The pass-through paths have no reset. ``ib_e`` and ``ob_e`` keep
+forwarding ``ib_w`` and ``ob_w`` with their 2-cycle delay during and after reset, so a reset of one channel
+leaves the other fifteen running. While in reset the copy takes no transfer and inserts no word.
+
+The first cycle after reset is the first in which ``rst_n`` is sampled at 1. A transfer on ``ib_w`` in
+that cycle is taken. A transfer in any cycle in which ``rst_n`` is sampled at 0 is not. Words that the copy
+had not yet inserted when reset began never appear, and no word of an abandoned frame appears after reset.
+
+From power-up, every output is known once ``rst_n`` has been sampled at 0 for 3 cycles and 2 more cycles
+have passed for the pass-through registers to fill.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests that meet
+     - outcome
+   * - frame buffer port
+     - loader write and output read in one cycle
+     - the loader goes first and the output unit reads a later cycle
+   * - frame buffer port
+     - decoder reads and decision writes
+     - never meet: the decoder only writes decisions in the last outer half-iteration, when the inner
+       SISO reads no symbols
+   * - extrinsic bank
+     - read and write of the same word in one cycle
+     - never occurs by schedule, and an assertion flags it
+   * - extrinsic bank
+     - inner and outer SISOs
+     - never meet: half-iterations do not overlap
+   * - outbound slot
+     - a valid word from the west and a waiting own word
+     - the west word passes, and the own word waits for an idle slot
+   * - decision words
+     - loader reaches them before the output unit has read them
+     - the loading frame is discarded (see Frames)
