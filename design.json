@@ -78,8 +78,8 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "High-Throughput SCPPM Decoder for Optical Deep-Space Communications",
-      "Parallel Turbo Decoder (thesis excerpt)"
+      "High-Throughput Hardware Decoder Implementation for Optical Deep-Space Communications",
+      "Parallel turbo decoder thesis excerpt, chapter 4"
     ]
   }
 }

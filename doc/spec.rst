@@ -8,10 +8,12 @@ convolutional decoders, and merges the decoded bits onto a 38-bit outbound colum
 copies form a row, so every bus signal passes through each copy from west to east.
 
 The block is one level, ``tdec``, hardened on ASAP7 with one clock, ``clk``, at 900 MHz (1.111 ns). The
-algorithm follows "High-Throughput SCPPM Decoder for Optical Deep-Space Communications" (sections on the
-SCPPM code and the SISO decoders), and the windowed, subblock-parallel schedule follows "Parallel Turbo
-Decoder" (thesis excerpt, sections on sliding windows and next-iteration initialization). Ports, bus
-fields and frame rules are in the interface specification (doc/interface.rst).
+decoding algorithm, the super-branch metrics, the 6-bit quantization with 0.75 extrinsic scaling and the
+modulo-normalized metric widths follow "High-Throughput Hardware Decoder Implementation for Optical
+Deep-Space Communications" (sections II and V.A), and the banking of the extrinsic memory by index modulo 4
+follows its section IV. The windowed schedule follows the sliding-window scheduling of the LBCJR algorithm
+in the parallel turbo decoder thesis excerpt (chapter 4, "A Modified Sliding Window Approach"). Ports, bus
+fields and frame rules are in the interface specification.
 
 Code and frame
 --------------
@@ -265,7 +267,13 @@ A bank never sees a read and a write of the same word in one cycle. The macro's 
 not characterized, so the design avoids it rather than rely on a model. At P = 1 a write lands an even number
 of cycles after the read of the step that the backward recursion works in the same window period, so the
 outer SISOs read one bank pair while they write the other, and the inner SISO's read and write rows stay at
-least 5 rows apart. An assertion in the bank wrapper flags any same-word access.
+least 5 rows apart. An assertion in ``tdec_extrinsic_mem`` flags any same-word access at P = 1.
+
+At P = 2 both bank pairs are read and written in every cycle, so a read can meet a masked write of other
+fields of the same word. P = 2 then relies on a read returning the fields that are not being written,
+which the project's model of the macro provides and the macro itself does not promise. P = 2 is therefore
+built and simulated for size and throughput figures, and is fit for production only with a macro that
+guarantees that read.
 
 Boundary store
 ~~~~~~~~~~~~~~
