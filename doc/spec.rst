@@ -75,7 +75,9 @@ bits:
 - backward: B(t, s) = max over s' of B(t+1, s') + G(s, s'), modulo 2\ :sup:`10`
 
 A modulo maximum of a and b is a when (a - b) mod 2\ :sup:`10`, read as a signed 10-bit number, is at least 0,
-else b. Branch and super-branch metrics are plain signed integers, and the modulo arithmetic applies only
+else b. Going forward, a is the candidate from the lower-numbered state, and going backward a is the
+branch with input 0 (inner: end state 0). The order matters only at a difference of exactly 2\ :sup:`9`,
+which the metric widths never reach. Branch and super-branch metrics are plain signed integers, and the modulo arithmetic applies only
 to the state metrics.
 
 For the extrinsic output of symbol t, state metrics are taken relative to state 0, as signed 10-bit
@@ -84,7 +86,8 @@ M(s, u) = a(s) + g(s, u) + b(s'), in plain integers. The extrinsic of input bit 
 
 - E(i) = max over branches with ui = 1 of (M - La(i)), less max over branches with ui = 0 of M
 
-and the stored value is the scaled and saturated E(i) - (E(i) >>> 2), at position j = 4t + i.
+and the stored value is the scaled and saturated E(i) - (E(i) >>> 2), at position j = 4t + i. The shift is arithmetic,
+so it rounds towards minus infinity (-5 gives -2, and -5 - (-2) = -3).
 
 Outer SISO
 ~~~~~~~~~~
@@ -101,6 +104,9 @@ and M = a(s) + g(s, u) + b(s'):
 - extrinsic of c(2k): max over branches with c0 = 1 of (M - L0), less max over branches with c0 = 0 of M
 - extrinsic of c(2k+1): the same with c1 and L1
 - decision u(k): 1 when the largest M with u = 1 exceeds the largest M with u = 0, else 0
+
+The tail steps 2,518 and 2,519 are decoded like any other step. Their extrinsics are written back, and their
+decisions are not sent.
 
 Both extrinsics are scaled and saturated as above and written back at the positions that they were read
 from.
@@ -154,7 +160,8 @@ contents when it starts.
 Subblocks and windows
 ---------------------
 
-The size parameter ``SUBBLOCKS`` (P) is 1 or 2. Each subblock has one inner SISO and two outer SISOs.
+The size parameter ``SUBBLOCKS`` (P) is 1 or 2, with P inner SISOs and 2P outer SISOs. The range of steps
+that one SISO works is its subblock, so the outer trellis has 2P subblocks even at P = 1.
 
 .. list-table::
    :header-rows: 1
