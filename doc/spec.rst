@@ -192,6 +192,48 @@ still be writing. L is the pipeline latency from the last backward step to the l
 turn-around. L is at most 40 at P = 1, and the frame overhead F (buffer hand-over, first reads, decision
 flush) is at most 200 cycles, so L + F/24 stays within the budget of 76 that 33,600 cycles a frame allows.
 
+Decoding performance
+--------------------
+
+The reference model shows the code's waterfall at the specified quantization. The table below comes from
+``python3 model/fer.py`` (P = 1, 12 iterations, background nb = 0.2 photons a slot, the reset LLR table,
+50 frames a point, seeded). The same run at P = 2 gives 49, 35, 20, 7, 1 and 0 frame errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal photons a pulse slot (ns)
+     - frame errors of 50
+     - bit error rate
+     - frame errors after 8 iterations
+   * - 1.75
+     - 50
+     - 1.4e-1
+     - 50
+   * - 1.80
+     - 36
+     - 5.6e-2
+     - 48
+   * - 1.85
+     - 20
+     - 2.3e-2
+     - 43
+   * - 1.90
+     - 6
+     - 4.3e-3
+     - 25
+   * - 1.95
+     - 1
+     - 9.1e-4
+     - 7
+   * - 2.00
+     - 0
+     - 0
+     - 1
+
+Fifty frames a point bound only the steep part of the curve. The threshold near ns = 1.9 agrees with the
+figure that the decoder paper gives for its longer frames at nb = 0.2.
+
 Throughput
 ----------
 
@@ -252,8 +294,16 @@ window at word i. The inner and outer SISOs never run together, so a word holds 
      - 48q+5 : 48q and 48q+11 : 48q+6
    * - outer SISO q: forward metric of state s (0 to 3)
      - 48q+20+9s : 48q+12+9s
+   * - inner SISO 0: bank row of the step (member 194, word 193:187, slot 186:184)
+     - 194 : 184
+   * - outer leading pair: write position of the step
+     - 211 : 192
+   * - outer trailing pair (P = 2): write position of the step
+     - 231 : 212
 
-The forward metric stored with a step is the one at its start, A(t).
+The forward metric stored with a step is the one at its start, A(t). A write position holds the bank pair (bit 19, banks 2 and 3
+when set), the slot (18:16), and the member and word of c(2k+1) (15 and 14:8) and of c(2k) (7 and 6:0). The
+other SISO of the pair uses the other member. Storing the positions saves a backward interleaver.
 
 Extrinsic banks
 ~~~~~~~~~~~~~~~
