@@ -1,0 +1,21 @@
+include = "signoff/tdec.limits.toml"
+design = "design.json"
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macro/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops and stitched into 8 chains after placement; scan_out is tied low in the RTL"
