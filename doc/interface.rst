@@ -128,7 +128,7 @@ decoding. A buffer becomes free when its decoding ends, before its decoded words
    * - event
      - outcome
    * - first symbol, a buffer free, no frame loading
-     - a new frame starts loading into a free buffer
+     - a new frame starts loading into a free buffer, preferring one whose decisions have all been read
    * - first symbol while a frame is loading
      - the loading frame is discarded, and the new frame starts loading into the same buffer
    * - first symbol, no buffer free and no frame loading
@@ -139,13 +139,16 @@ decoding. A buffer becomes free when its decoding ends, before its decoded words
      - ignored (this covers extra symbols after the 1,260th and the rest of a discarded frame)
    * - buffer full and the decoder idle
      - decoding starts; frames are decoded in the order they were completed
-   * - a loading frame reaches word 256 - 20/P while the output unit still has to read decisions from
-       that buffer
+   * - a loading frame takes symbol 5(256 - 20/P) + 4 (symbol 1,184 at P = 1, the last of word 236) while
+       the output unit has not yet been granted its last read of decisions from that buffer
      - the loading frame is discarded, as if it had found no buffer free, and the decoded words still leave
        in full
 
-A frame of I iterations takes at most 2I x 1,364 + 200 cycles to decode at P = 1 (2I x 734 + 200 at
-P = 2). Frames whose first symbols are spaced at least that far apart are never discarded for want of a
+Decoding of a frame starts in the cycle after its 1,260th symbol is taken, or when the previous frame's
+decoding ends if that is later. A frame of I iterations takes at least 2I x 1,324 and at most
+2I x 1,364 + 200 cycles to decode at P = 1 (2I x 694 and 2I x 734 + 200 at P = 2). The decoded words are
+ready for idle slots from the end of decoding at a rate of at least one word every 3 cycles, so with an idle
+outbound bus the last word of a frame leaves within 250 cycles of the end of decoding. Frames whose first symbols are spaced at least that far apart are never discarded for want of a
 buffer. A third frame that starts while the first is decoding and the second is full is always discarded.
 
 .. list-table::
@@ -198,7 +201,8 @@ Reset
 
 The copy has one clock domain and one reset. A cycle in which ``rst_n`` is sampled at 0 puts the copy in
 reset: both buffers become free, any frame being loaded, decoded or sent is abandoned, and the configuration
-returns to its values after reset. The pass-through paths have no reset. ``ib_e`` and ``ob_e`` keep
+returns to its values after reset. An idle slot that arrives on ``ob_w`` in a cycle in which ``rst_n`` is
+sampled at 0 leaves on ``ob_e`` idle. The pass-through paths have no reset. ``ib_e`` and ``ob_e`` keep
 forwarding ``ib_w`` and ``ob_w`` with their 2-cycle delay during and after reset, so a reset of one channel
 leaves the other fifteen running. While in reset the copy takes no transfer and inserts no word.
 

@@ -8,6 +8,7 @@ module tdec_xprop_tb;
   localparam int LIMIT = 8000;
   localparam int SYMBOLS = 1260;
   localparam int WORDS = 79;
+  localparam int FRAMES = 24;            // frames in the test data
   localparam int FRAME = 7;              // clean frame at 1 iteration
 
   logic clk = 1'b0;
@@ -33,9 +34,9 @@ module tdec_xprop_tb;
 
   always #0.5555 clk = ~clk;
 
-  logic [47:0] symbol_mem [24 * SYMBOLS];
-  logic [51:0] config_mem [24];
-  logic [31:0] expect_mem [24 * WORDS];
+  logic [47:0] symbol_mem [FRAMES * SYMBOLS];
+  logic [51:0] config_mem [FRAMES];
+  logic [31:0] expect_mem [FRAMES * WORDS];
   int edges = 0;
   int unknown_cycles = 0;
   int words = 0;
