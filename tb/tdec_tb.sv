@@ -315,6 +315,11 @@ module tdec_tb;
       bus(filler());
   endtask
 
+  task automatic wait_words(int ticket, int count);
+    while (tickets[ticket].last_word == 0 && !(pending.size() > 0 && pending[0] == ticket && word_index >= count))
+      bus(filler());
+  endtask
+
   task automatic wait_all_out();
     while (pending.size() > 0)
       bus(filler());
@@ -400,7 +405,7 @@ module tdec_tb;
   int short_frames [] = '{5, 13, 11, 9, 15, 8};
   int pair_frames [] = '{18, 19, 20, 21};
   int config_frames [] = '{6, 22, 9, 10};
-  int reset_frames [] = '{7, 12, 23, 22};
+  int reset_frames [] = '{7, 12, 23, 22, 9, 17};
   int framing_frames [] = '{12, 15, 23, 21};
   int overrun_frames [] = '{18, 7, 12, 23, 19};
   int drain_frames [] = '{5, 7, 9, 20, 22};
@@ -517,6 +522,8 @@ module tdec_tb;
     int in_decode = reset_frames[1];
     int behind = reset_frames[2];
     int in_drain = reset_frames[3];
+    int late_drain = reset_frames[4];
+    int after_drain = reset_frames[5];
     int ticket;
     int found = -1;
 
@@ -524,12 +531,14 @@ module tdec_tb;
     need(in_decode, 1, 2);
     need(behind, 1, 2);
     need(in_drain, 1, 2);
+    need(late_drain, 1, 1);
+    need(after_drain, 1, 1);
     for (int f = 0; f < frame_count && found < 0; f++)
       if (iterations_of(f) == RESET_ITERATIONS && table_of(f) == RESET_TABLE)
         found = f;
     scenario(found >= 0, "a frame at the configuration after reset");
     scenario(table_of(in_drain) != RESET_TABLE, "frame reset in its drain has another table");
-    watchdog = 12000 + 2 * decode_max(2) + decode_max(12);
+    watchdog = 16000 + 2 * decode_max(2) + decode_max(12) + 2 * decode_max(1);
     west_load = 30;
     reset_with_traffic(8, 1'b1);
 
@@ -558,6 +567,19 @@ module tdec_tb;
 
     // first symbol on the first cycle after reset, with the configuration after reset
     send_frame(found, 100, ticket);
+    wait_all_out();
+
+    // late in a drain. After 56 of 79 words the readback has passed the middle of the decision
+    // words but has not yet made its last read.
+    send_config(late_drain);
+    send_frame(late_drain, 100, ticket);
+    west_load = 90;
+    wait_words(ticket, 56);
+    scenario(tickets[ticket].last_word == 0, "frame still leaving at the late reset");
+    reset_with_traffic(5, 1'b1);
+    west_load = 30;
+    send_config(after_drain);
+    send_frame(after_drain, 100, ticket);
     wait_all_out();
   endtask
 
