@@ -1,6 +1,20 @@
 include = "signoff/tdec.limits.toml"
 design = "design.json"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# IMPLEMENTATION
+[files]
+synth = "build/flow/p1/synth.v"
+odb = "build/flow/p1/placed.odb"
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"

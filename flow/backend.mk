@@ -1,0 +1,60 @@
+# Clock tree, routing, fill and GDS, read after the Makefile:
+#   make -f Makefile -f flow/backend.mk final
+PLACED ?= $(BUILD)/placed.odb
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACRO_LEFS := $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_LEFS := $(foreach tag,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS := $(foreach tag,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+.PHONY: cts route finish gds final
+
+# CLOCK TREE
+$(BUILD)/cts.hash: $(PLACED) flow/cts.tcl $(KIT) constraints/flow.sdc FORCE
+	$(hash)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(call stage,cts,STAGE_IN=$(PLACED) STAGE_OUT=$@ $(OPENROAD) flow/cts.tcl)
+	@grep -h "FLW-030[23]" $(BUILD)/logs/cts.log
+
+cts: $(BUILD)/cts.odb
+
+# ROUTING
+$(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl $(KIT) constraints/flow.sdc FORCE
+	$(hash)
+
+$(BUILD)/route.odb: $(BUILD)/route.hash
+	$(call stage,route,STAGE_IN=$(BUILD)/cts.odb STAGE_OUT=$@ REPORTS=$(BUILD)/reports $(OPENROAD) flow/route.tcl)
+	@grep -h "FLW-04" $(BUILD)/logs/route.log
+
+route: $(BUILD)/route.odb
+
+# FILL AND FINAL CHECKS
+$(BUILD)/final.hash: $(BUILD)/route.odb flow/finish.tcl flow/image.py $(KIT) FORCE
+	$(hash)
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
+	$(call stage,finish,STAGE_IN=$(BUILD)/route.odb STAGE_OUT=$@ NETLIST_OUT=$(BUILD)/final.v \
+	  DEF_OUT=$(BUILD)/final.def $(OPENROAD) flow/finish.tcl)
+	$(call stage,image_final,STAGE_IN=$@ IMAGE=$(BUILD)/reports/final.png \
+	  openroad -python -no_init -threads $(THREADS) -exit flow/image.py)
+
+finish: $(BUILD)/final.odb
+
+# GDS
+# The .lyt names its LEFs relative to the DEF's folder, so it is written for that folder. No SRAM
+# has a layout in the kit, so the macros stay empty cells.
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/gds/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(BUILD)
+	$(call stage,gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tdec \
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/gds/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	@! grep -h "ERROR" $(BUILD)/logs/gds.log
+
+gds: $(BUILD)/final.gds
+
+final: $(BUILD)/final.gds

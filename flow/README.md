@@ -1,0 +1,135 @@
+# Hogfish-TDEC physical flow
+
+The block is synthesized by the ORFS flow at the slow corner and then taken through our own
+OpenROAD stages to a placed and repaired database. Each stage is a plain Tcl script that reads the
+previous database and writes its own under `build/flow/pN/`, where N is the value of `SUBBLOCKS`.
+A stage runs again only when the hash of its inputs (scripts, settings, constraints, the previous
+database) changes. All sizes, margins and layer choices are in `flow/settings.tcl`.
+
+## Running
+
+| target | stages | output | time at P = 1 |
+| --- | --- | --- | --- |
+| `make synth` | ORFS synthesis | `synth.v`, `synth_cells.txt` | 2.5 min |
+| `make floorplan` | floorplan, power grid, scan flops | `floorplan.odb`, `pdn.odb`, `scan.odb` | 1.2 min |
+| `make place` | global placement and chain stitching, placement repair, reports | `placed.odb`, `reports/` | 12 min |
+| `make check-floorplan` | our floorplan and scan check on `placed.odb` | pass or fail | 10 s |
+| `make check-floorplan-fault` | the same check on a copy with `ib_e[0]` moved by one track, which must fail | pass or fail | 20 s |
+| `make early` | `signoff run --early` on `placed.odb` | `build/signoff/tdec.early` | 2 min |
+
+`SUBBLOCKS` (1 or 2) picks the top's parameter, `THREADS` (default 8) is passed to every tool, and
+`TAG` gives a trial its own build folder (for example `make place TAG=-stock ABC_AREA=0`). Times
+were taken on 8 threads.
+
+## Synthesis
+
+Synthesis maps at the slow corner (`CORNER = WC`) with LVT first and SLVT allowed, keeps the
+module hierarchy down to the clock-gate wrappers, and reads the RTL through slang. `DFFHQx4` joins
+the platform's don't-use list on make's command line, because the platform overwrites the variable
+and that flop has no scan twin. We compared three mappings on the same RTL at P = 1:
+
+| mapping | synthesized cells | cell area (um2) | placed cells | placed WNS at SS (ps) |
+| --- | --- | --- | --- | --- |
+| `-noabc`, no adder map, ABC delay script (`ABC_AREA = 1`) | 61,632 | 8,070 | 60,950 | +309 |
+| `-noabc`, no adder map, `ABC_AREA = 0` | 55,797 | 7,644 | 54,466 | +273 |
+| stock (adder map, `ABC_AREA = 0`) | 50,738 | 6,980 | 50,083 | +50 |
+
+The stock mapping leaves ripple adders of `FAx1` cells in the inner SISO's branch metrics, which
+set its worst path. We use the second mapping, which keeps most of the slack for the clock tree and
+routing at 11% fewer cells than the first.
+
+## Floorplan
+
+The core is sized so that cells and macros fill 53% of it. Flops are counted at the size of their
+scan twins, which replace them before placement. The die width is rounded to a whole number of
+24 um band pitches, so that every copy in the row carries the same M7 bands, and the height then
+follows from the area. At P = 1 this gives:
+
+| item | value |
+| --- | --- |
+| cells with scan flops | 8,752 um2 |
+| macros | 9,822 um2 |
+| die | 240.000 x 149.580 um |
+| core | 1.080 to 238.896 by 1.080 to 148.500 um |
+| utilization at the floorplan | 53.4% |
+
+The macros are placed by master and hierarchical name, flush with the core's north edge.
+
+| instance | macro | orientation | lower left (um) |
+| --- | --- | --- | --- |
+| `u_fb0` | fakeram7_256x256 | MY | 1.080, 64.464 |
+| `u_fb1` | fakeram7_256x256 | R0 | 62.330, 64.464 |
+| `u_ws0` | fakeram7_64x256 | MY | 95.580, 101.664 |
+| `u_ws1` | fakeram7_64x256 | R0 | 205.646, 101.664 |
+| `u_xb0`, `u_xb1` | fakeregfile_128x64 | R0, MY | 158.878 and 167.238, 114.864 |
+| `u_xb2`, `u_xb3` | fakeregfile_128x64 | R0, MY | 158.878 and 167.238, 81.264 |
+
+The frame buffers face a 28 um load channel. `u_fb1` and `u_ws0` stand back to back, and the four
+banks form two back-to-back pairs in the middle of the SISO area, which leaves 30 um to the west and
+30 um to the east of them at P = 1. Every other channel is at least 14 um. Macro origins sit on a
+48 nm step so that their M4 pins meet the M4 tracks. The floorplan script stops if a SISO channel
+falls under 14 um or the pin band reaches the frame buffers.
+
+## Pins
+
+- `ib_w`, `ob_w` are on M4 at the west edge and `ib_e`, `ob_e` on M4 at the east edge, one pin
+  every 0.384 um from y = 8 um up (93 pins, to about 44 um). Bit i of an east bus takes exactly the
+  track of bit i of its west partner, and both pins are 0.240 by 0.024 um.
+- `clk`, `rst_n`, `scan_en` and `id` are on M5 at the middle of the south edge. `scan_in[i]` and
+  `scan_out[i]` sit under the strip of chain i.
+- M7 carries a routing blockage of 8 um at a 24 um pitch over the full height, centred in each
+  pitch (x = 8 to 16 um, 32 to 40 um and so on), which is one third of its tracks.
+
+## Power grid
+
+| layer | use | width (um) | spacing (um) | pitch (um) |
+| --- | --- | --- | --- | --- |
+| M1, M2 | rails | 0.018 | | 0.54 |
+| M5 | straps, also over the SRAMs' M4 pins | 0.120 | 0.072 | 2.7 |
+| M6 | straps | 0.288 | 0.096 | 2.7 |
+| M7 | two pairs in each gap between bands | 0.544 | 2.0 | 24 |
+| M8 | straps | 1.6 | 2.0 | 7.2 |
+| M9 | straps and block pins | 1.6 | 2.0 | 7.2 |
+
+The M6 to M7 vias use a cut pitch of 78 nm and the M8 to M9 vias 114 nm, because the default
+arrays break the V6 and V8 spacing rules. We started from the platform's 5.4 um M5 and M6 pitch
+with one M7 pair per gap and 12 um M8 and M9 pitch, which gave 3.6% of static drop, mostly under
+the register files. Halving the M5 and M6 pitch, adding the second M7 pair and tightening M8 and M9
+brought it to the values below. The estimate (`flow/ir.tcl`) feeds every M9 pin, takes the
+SRAMs' budgets from the specification (2.5 mW for each frame buffer, 1.5 mW for each other SRAM)
+and the cells' power from default switching activity at the slow corner.
+
+| P | total power (mW) | worst drop, VDD | worst drop, VSS |
+| --- | --- | --- | --- |
+| 1 | 45.0 | 0.57% | 0.55% |
+
+## Scan
+
+`flow/scan.tcl` rebuilds every `DFFHQNx1` to `x3` as the `SDFHx1` to `x3` of the same Vt before
+placement, with SE on `scan_en`. After global placement `flow/stitch.tcl` sorts the flops by x,
+cuts them into eight strips of equal count, and runs each chain north through the west half of its
+strip and back south through the east half. `scan_in[i]` drives the first SI through a buffer at
+its pin, and the last QN of chain i replaces the tie cell on `scan_out[i]`. SDFH has only QN, so
+each chain inverts from flop to flop.
+
+## Placement and repair
+
+Global placement is timing and routability driven at a target density of 0.60, with port
+buffers. Repair runs `repair_design`, then setup repair and hold repair over the slow and fast
+corners with `constraints/flow.sdc`, in which `scan_en` is free so that shift paths get hold
+buffers. The SRAM clock pins are given a lead of 40 ps for hold repair only, since the clock tree
+will put them on an early branch, which keeps hold buffers off some 2,100 SRAM inputs.
+
+## Results at placement
+
+Timing is from `constraints/func.sdc` at SS with scan flops, clock gates, 5% OCV (10% on the SRAMs)
+and 30 ps of setup uncertainty, with ideal clocks.
+
+| run | placed cells | scan flops | clock gates | SLVT | die (um) | WNS setup SS (ps) | WNS hold FF (ps) |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| P = 1 | 54,466 | 12,697 | 85 | 13.9% | 240 x 149.6 | +273 | +10.6 |
+| P = 2 | 103,287 | 19,611 | 97 | 14.0% | 264 x 182.5 | +300 | +5.9 |
+
+The worst paths by unit are listed in `reports/func/setup_by_unit.txt`. With `flow.sdc` the worst
+path is `scan_en` to the SE pins (+80 ps at P = 1), which only the flow times at the functional
+period.
