@@ -18,7 +18,7 @@ DONT_USE := $(shell sed -n 's/^set dont_use {\(.*\)}.*/\1/p' flow/settings.tcl)
 KIT := flow/kit.tcl flow/settings.tcl
 RTL := $(wildcard $(RTL_DIR)/*.sv)
 
-.PHONY: all synth floorplan place images check-floorplan check-floorplan-fault early validate clean FORCE
+.PHONY: all synth floorplan place check-floorplan check-floorplan-fault early validate clean FORCE
 all: place
 
 # A stage reruns when the hash of its inputs changes, not when a date moves. The stamp is
@@ -29,7 +29,7 @@ define hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs one OpenROAD stage with its log, and reports the time it took.
+# Runs one stage with its own log, and reports the time it took.
 define stage
 	@mkdir -p $(BUILD)/logs
 	@echo "== $(1)"
@@ -130,3 +130,9 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# LANDING CHECKS
+# Everything that a landing must pass, from the model to the placed database.
+.PHONY: test
+test:
+	THREADS=$(THREADS) bash tests/run_all.sh

@@ -38,10 +38,9 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_SL \
   -macro_clustering_size 10 -macro_clustering_max_diameter 40 -repair_clock_nets
 
 # SRAM BRANCH
-# The SRAM clock pins all lie on the top edges of the macros. A buffer between each group of
-# neighbouring macros drives their pins, and the groups hang on a trunk buffer in the channel east
-# of u_ws0, fed by a branch buffer at the clock port. Each level is a strong SLVT buffer, because
-# the branch must reach the SRAMs well ahead of the register tree.
+# Every SRAM clock pin loads 25 fF, so each macro gets a buffer of its own at its pins, all driven
+# by one trunk buffer under the macro row and a branch buffer at the clock port. Two levels above
+# the macros keep the branch well ahead of the register tree.
 foreach iterm $sram_pins {
   $iterm connect $clock_net
 }
@@ -52,48 +51,32 @@ proc pin_names {iterms} {
   }
 }
 
-proc centre_of {iterms dbu} {
+set macro_inputs {}
+foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
+  set loads {}
   set x 0.0
   set y 0.0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  }
-  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-}
-
-set sram_groups {
-  west   {u_fb0 u_fb1}
-  middle {u_ws0 u_xb0 u_xb2}
-  east   {u_xb1 u_xb3 u_ws1}
-}
-set group_inputs {}
-foreach {group wrappers} $sram_groups {
-  set loads {}
   foreach iterm $sram_pins {
-    foreach wrapper $wrappers {
-      if {[string match */${wrapper}/u_macro [[$iterm getInst] getName]]} {
-        lappend loads $iterm
-      }
+    if {[$iterm getInst] eq $inst} {
+      lappend loads $iterm
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
   }
-  lassign [centre_of $loads $dbu] x y
+  set location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads] - 3.0}]]
+  regexp {(u_[a-z]+[0-9])/u_macro$} [$inst getName] -> wrapper
   set buffer [insert_buffer -net clk -load_pins [get_pins [pin_names $loads]] \
-    -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $x [expr {$y - 4.0}]] \
-    -buffer_name sram_clkbuf_$group -net_name sram_clk_$group]
-  lappend group_inputs [get_full_name $buffer]/A
+    -buffer_cell BUFx16f_ASAP7_75t_SL -location $location \
+    -buffer_name sram_clkbuf_$wrapper -net_name sram_clk_$wrapper]
+  lappend macro_inputs [get_full_name $buffer]/A
 }
-
-set ws0_box [[$block findInst u_window/u_ws0/u_macro] getBBox]
-set trunk_x [expr {[$ws0_box xMax] / double($dbu) + 14.0}]
-set trunk_y [expr {[$ws0_box yMax] / double($dbu) - 22.0}]
-set trunk [insert_buffer -net clk -load_pins [get_pins $group_inputs] \
-  -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $trunk_x $trunk_y] \
-  -buffer_name sram_clkbuf_trunk -net_name sram_clk_trunk]
 
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [expr {[$port_box xMin] / double($dbu)}]
+set trunk [insert_buffer -net clk -load_pins [get_pins $macro_inputs] \
+  -buffer_cell BUFx24_ASAP7_75t_SL -location [list [expr {$port_x + 10.0}] 100.0] \
+  -buffer_name sram_clkbuf_trunk -net_name sram_clk_trunk]
 insert_buffer -net clk -load_pins [get_pins [get_full_name $trunk]/A] \
   -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $port_x 3.0] \
   -buffer_name sram_clkbuf_branch -net_name sram_clk_branch

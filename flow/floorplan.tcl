@@ -86,6 +86,11 @@ proc on_m4_grid {y} {
   return [expr {0.048 * floor($y / 0.048 + 1e-6)}]
 }
 
+# M4 rows and M5 columns of tracks both start at 12 nm on a 48 nm pitch.
+proc on_track {value} {
+  return [expr {0.012 + 0.048 * round(($value - 0.012) / 0.048)}]
+}
+
 set fb0 [find_macro fakeram7_256x256 u_fb0]
 set fb1 [find_macro fakeram7_256x256 u_fb1]
 set ws0 [find_macro fakeram7_64x256 u_ws0]
@@ -150,7 +155,7 @@ for {set bit 0} {$bit < 38} {incr bit} {
 }
 set slot 0
 foreach {west east} $column_pins {
-  set y [expr {0.012 + 0.048 * round(($column_pin_bottom + $slot * $column_pin_pitch - 0.012) / 0.048)}]
+  set y [on_track [expr {$column_pin_bottom + $slot * $column_pin_pitch}]]
   place_pin -pin_name $west -layer $column_pin_layer -location [list 0 $y] \
     -pin_size $column_pin_size -force_to_die_boundary
   place_pin -pin_name $east -layer $column_pin_layer -location [list $die_width $y] \
@@ -164,9 +169,6 @@ if {$band_top > $fb_y} {
 
 # SOUTH PINS
 # Scan ports sit under their chain's strip, the rest at the middle of the edge.
-proc south_x {x} {
-  return [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]
-}
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
 set south_pins [list clk $middle rst_n [expr {$middle + 3.0}] scan_en [expr {$middle - 3.0}]]
 for {set bit 0} {$bit < 4} {incr bit} {
@@ -177,7 +179,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend south_pins "scan_in\[$chain\]" [expr {$strip - 1.0}] "scan_out\[$chain\]" [expr {$strip + 1.0}]
 }
 foreach {name x} $south_pins {
-  place_pin -pin_name $name -layer $south_pin_layer -location [list [south_x $x] 0] \
+  place_pin -pin_name $name -layer $south_pin_layer -location [list [on_track $x] 0] \
     -pin_size $south_pin_size -force_to_die_boundary
 }
 

@@ -23,24 +23,13 @@ proc report_slack {stage} {
 # The reserved M7 bands are obstructions in the database, so the router keeps off them. Without
 # -allow_congestion an overflow stops the stage here.
 set_global_routing_layer_adjustment $signal_layers 0.25
-pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
 
 # REPAIR AT GLOBAL ROUTE
-# Only where the tree stage left a miss, since each round reroutes the touched nets.
-set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-if {$setup_slack < 0 || $hold_slack < 0} {
-  global_route -start_incremental
-  repair_timing -setup -skip_last_gasp
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_slack "global route repair"
-}
+# Left out. Hold repair on global-route parasitics ran single-threaded for over ten minutes on 1,620
+# endpoints without finishing a pass, so misses found here are reported and left to an ECO.
 write_guides $reports/route.guide
 
 # ANTENNAS

@@ -8,7 +8,7 @@ set macro_masters {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64}
 
 # FLOORPLAN
 set utilization 0.53
-set aspect 1.5
+set aspect 1.5                 ;# width over height
 set core_margin_x 1.08
 set core_margin_y 1.08
 set load_channel 28.0          ;# frame buffers face each other across it

@@ -1,6 +1,5 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 # FLOPS BY LOCATION

@@ -102,6 +102,7 @@ and the cells' power from default switching activity at the slow corner.
 | P | total power (mW) | worst drop, VDD | worst drop, VSS |
 | --- | --- | --- | --- |
 | 1 | 45.0 | 0.57% | 0.55% |
+| 2 | 55.9 | 0.99% | 0.95% |
 
 ## Scan
 
@@ -123,13 +124,14 @@ will put them on an early branch, which keeps hold buffers off some 2,100 SRAM i
 ## Results at placement
 
 Timing is from `constraints/func.sdc` at SS with scan flops, clock gates, 5% OCV (10% on the SRAMs)
-and 30 ps of setup uncertainty, with ideal clocks.
+and 30 ps of setup uncertainty, with ideal clocks and the 40 ps SRAM clock lead.
 
 | run | placed cells | scan flops | clock gates | SLVT | die (um) | WNS setup SS (ps) | WNS hold FF (ps) |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | P = 1 | 54,466 | 12,697 | 85 | 13.9% | 240 x 149.6 | +273 | +10.6 |
-| P = 2 | 103,287 | 19,611 | 97 | 14.0% | 264 x 182.5 | +300 | +5.9 |
+| P = 2 | 89,402 | 19,611 | 97 | 10.8% | 264 x 175.0 | +268 | +6.7 |
 
 The worst paths by unit are listed in `reports/func/setup_by_unit.txt`. With `flow.sdc` the worst
-path is `scan_en` to the SE pins (+80 ps at P = 1), which only the flow times at the functional
-period.
+path is `scan_en` to the SE pins, which only the flow times at the functional period. It has
++80 ps at P = 1 and -1 ps at P = 2, where legalization took back the last picoseconds of repair.
+At P = 2 the drop estimate sits at the 1% that the grid is sized for.
