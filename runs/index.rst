@@ -1,0 +1,66 @@
+Hogfish-TDEC runs
+=================
+
+Every run that decided something has a record beside this table. Slacks are in ps. Setup is at SS in
+``func`` mode, hold at FF, both with scan flops, clock gates, 5% OCV and 30 ps / 8 ps uncertainty. Before
+the clock tree the clock is ideal. Area is standard-cell area without taps, and cells count every placed
+standard cell but taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - p1-delay-map
+     - d589088
+     - placement
+     - +309.3
+     - 0
+     - +7.2
+     - n/a
+     - n/a
+     - 60,950
+     - 9,125.7
+     - mapping-and-size
+   * - p1-stock-map
+     - d589088
+     - placement
+     - +50.0
+     - 0
+     - +8.1
+     - n/a
+     - n/a
+     - 50,083
+     - 8,037.5
+     - mapping-and-size
+   * - p1 (chosen)
+     - 885c22d
+     - placement
+     - +272.6
+     - 0
+     - +10.6
+     - n/a
+     - n/a
+     - 54,466
+     - 8,650.3
+     - mapping-and-size
+   * - p2
+     - 885c22d
+     - placement
+     - +267.9
+     - 0
+     - +6.7
+     - n/a
+     - n/a
+     - 89,402
+     - 13,941.8
+     - mapping-and-size
