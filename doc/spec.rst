@@ -431,7 +431,11 @@ Floorplan
 ---------
 
 The core is sized from the measured cell area so that cells and macros fill 53% of it, at about 3:2 with the
-long side east-west (about 215 by 143 um). Macros face their logic with R0 or MY.
+long side east-west. Macros face their logic with R0 or MY. At P = 1 the synthesized cells take 8,752 um2
+(flops counted as their scan twins) and the macros 9,822 um2, so the core needs 35,050 um2. The die width
+is rounded to a whole number of 24 um band pitches, so that every copy carries the same M7 bands, which
+gives a die of 240.0 by 149.6 um (1.60:1) and 53.4% utilization at the floorplan. The plan's 215 by 143 um
+assumed about 6,500 um2 of cells.
 
 .. code-block:: text
 
