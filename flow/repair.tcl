@@ -23,6 +23,11 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# SUPPLY
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 estimate_parasitics -placement
 
 write_db $::env(STAGE_OUT)
