@@ -136,3 +136,17 @@ FORCE:
 .PHONY: test
 test:
 	THREADS=$(THREADS) bash tests/run_all.sh
+
+# BACK END AND WHOLE SIGN-OFF
+# Rebuilds from the RTL to GDS, then runs the sign-off command and the project's own scripts. It
+# takes hours, so it stays out of the landing checks.
+include flow/backend.mk
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final THREADS=$(THREADS)
+	status=0; \
+	  signoff run signoff/tdec.toml -j $(THREADS) || status=1; \
+	  THREADS=$(THREADS) bash scripts/signoff_own.sh $(BUILD)/final.odb build/signoff/tdec/report.json \
+	    $(BUILD)/scan.odb || status=1; \
+	  exit $$status

@@ -13,7 +13,8 @@ sdc = ["constraints/shift.sdc"]
 # IMPLEMENTATION
 [files]
 synth = "build/flow/p1/synth.v"
-odb = "build/flow/p1/placed.odb"
+odb = "build/flow/p1/final.odb"
+gds = "build/flow/p1/final.gds"
 
 # MACROS
 [[macro]]
