@@ -1,5 +1,3 @@
-# Clock tree, routing, fill and GDS, read after the Makefile:
-#   make -f Makefile -f flow/backend.mk final
 PLACED ?= $(BUILD)/placed.odb
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_LEFS := $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)

@@ -39,8 +39,7 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_SL \
 
 # SRAM BRANCH
 # Every SRAM clock pin loads 25 fF, so each macro gets a buffer of its own at its pins, all driven
-# by one trunk buffer under the macro row and a branch buffer at the clock port. Two levels above
-# the macros keep the branch well ahead of the register tree.
+# by one trunk buffer under the macro row and a branch buffer at the clock port.
 foreach iterm $sram_pins {
   $iterm connect $clock_net
 }

@@ -4,8 +4,10 @@ read_db $::env(STAGE_IN)
 set_parasitics
 
 # FILL
-# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires. Each
+# Vt flavour needs its own fillers to continue its implant.
+set fillers [lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]
+filler_placement [concat {*}$fillers]
 global_connect
 
 # FINAL CHECKS
@@ -41,4 +43,4 @@ utl::info FLW 501 [format "final: %s, utilization %.1f%%" $counts [expr {100.0 *
 # DATABASE, DEF AND NETLIST
 write_db $::env(STAGE_OUT)
 write_def $::env(DEF_OUT)
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $::env(NETLIST_OUT)
+write_verilog -remove_cells [concat {*}$fillers $tap_cell] $::env(NETLIST_OUT)
