@@ -64,3 +64,14 @@ standard cell but taps.
      - 89,402
      - 13,941.8
      - mapping-and-size
+   * - p1-delay-map back end
+     - a3adaf9
+     - detailed route, iteration 1 (stopped)
+     - -118.2 (global route)
+     - -16,892.7
+     - -60.9
+     - 0
+     - 19,043 after iteration 0
+     - 72,430
+     - n/a
+     - first-clock-tree-and-route
