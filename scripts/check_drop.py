@@ -1,4 +1,3 @@
-"""Holds the sign-off static drop figure to the block's own budget."""
 import json
 import sys
 

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Runs the project's own sign-off scripts on the final database, after the sign-off command.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Runs every check of a landing and ends with one line of passed and failed checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
