@@ -53,6 +53,21 @@ a pass and was taken out of the stage. Detailed routing then ran 41 minutes for 
 The markers were mostly M2 and M3 shorts, end-of-line keep-outs and spacing in the dense middle of the
 placement, where the hold buffers were added. The run was stopped in the second iteration.
 
+Clock tree on the chosen mapping
+--------------------------------
+
+The same clock-tree stage was then run on the chosen placement (run p1, 54,466 cells; scripts as of
+commit 5f0bcc1, ``make cts``, 408 s)::
+
+    [INFO FLW-0302] registers 12697, insertion 131.8 (fast) to 330.7 ps (slow), fast mean 164.3 ps
+    [INFO RSZ-0032] Inserted 9245 hold buffers.
+    worst slack max 15.69
+    worst slack min -38.67
+
+The SRAM clock pins arrive at 122.7 to 163.0 ps at FF, so their lead on the mean register arrival is
++1.3 ps (``u_fb0``) to +41.6 ps (``u_xb2``): only the two southern extrinsic banks meet 40 ps. Hold
+repair stopped 38.7 ps short at FF after adding 9,245 buffers, most of them on SRAM inputs.
+
 Diagnosis and next steps
 ------------------------
 

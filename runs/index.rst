@@ -75,3 +75,14 @@ standard cell but taps.
      - 72,430
      - n/a
      - first-clock-tree-and-route
+   * - p1 clock tree
+     - 5f0bcc1
+     - clock tree
+     - +15.7
+     - n/a
+     - -38.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - first-clock-tree-and-route

@@ -27,7 +27,7 @@ made (see Status).
 | column pins | east pin at its west partner's offset, layer and width | all 93 pairs match | `make check-floorplan`, 885c22d |
 | M7 reservation | one third of M7 tracks, 8 um bands at 24 um pitch | 33.3% of M7 tracks as blockages | `make check-floorplan`, 885c22d |
 | scan | full scan, 8 chains | 12,697 flops in chains of 1,587 and 1,588, all flushed | `scripts/scan_flush.sh` on p1 placement |
-| clock insertion | at most 350 ps, SRAM pins included; SRAM lead at least 40 ps at FF | 330 ps at SS; SRAM lead -25 to +23 ps at FF, a miss (estimated parasitics, delay-map placement) | runs/first-clock-tree-and-route.rst, a3adaf9 |
+| clock insertion | at most 350 ps, SRAM pins included; SRAM lead at least 40 ps at FF | 330.7 ps at SS; SRAM lead +1.3 to +41.6 ps at FF, a miss on 10 of 12 pins; hold -38.7 ps after repair (estimated parasitics) | p1 clock tree, 5f0bcc1 |
 | timing models | Liberty at SS, TT and FF within 10 ps of the block | not built | open |
 | bench | every run passes on the RTL | 8 of 8 runs | sign-off `bench`, 8fad8d5 |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, 8fad8d5 |
@@ -78,7 +78,8 @@ constraints by mode, the flow through placement on the designed floorplan, and t
 
 Open:
 
-- The clock tree's early SRAM branch (lead at FF missed by up to 65 ps), detailed routing (19,043 markers
+- The clock tree's early SRAM branch (lead at FF as low as +1.3 ps against 40) and hold after the tree
+  (-38.7 ps at FF), detailed routing (19,043 markers
   after the first iteration of the first attempt), fill, GDS, and the whole sign-off run in both modes.
   `make signoff` holds the back-end stages, the sign-off command and the project's own scripts (scan flush,
   four-state run, clock insertion and SRAM lead, SLVT share, floorplan and pins, static drop against 1%).
