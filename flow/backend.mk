@@ -4,7 +4,7 @@ MACRO_LEFS := $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x6
 CELL_LEFS := $(foreach tag,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 CELL_GDS := $(foreach tag,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: cts route finish gds final
+.PHONY: cts route eco finish gds final
 
 # CLOCK TREE
 $(BUILD)/cts.hash: $(PLACED) flow/cts.tcl $(KIT) constraints/flow.sdc FORCE
@@ -26,12 +26,22 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 
 route: $(BUILD)/route.odb
 
+# REPAIR ON EXTRACTED PARASITICS
+$(BUILD)/eco.hash: $(BUILD)/route.odb flow/eco.tcl $(KIT) constraints/flow.sdc FORCE
+	$(hash)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	$(call stage,eco,STAGE_IN=$(BUILD)/route.odb STAGE_OUT=$@ REPORTS=$(BUILD)/reports $(OPENROAD) flow/eco.tcl)
+	@grep -h "FLW-04\|FLW-06" $(BUILD)/logs/eco.log
+
+eco: $(BUILD)/eco.odb
+
 # FILL AND FINAL CHECKS
-$(BUILD)/final.hash: $(BUILD)/route.odb flow/finish.tcl flow/image.py $(KIT) FORCE
+$(BUILD)/final.hash: $(BUILD)/eco.odb flow/finish.tcl flow/image.py $(KIT) FORCE
 	$(hash)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
-	$(call stage,finish,STAGE_IN=$(BUILD)/route.odb STAGE_OUT=$@ NETLIST_OUT=$(BUILD)/final.v \
+	$(call stage,finish,STAGE_IN=$(BUILD)/eco.odb STAGE_OUT=$@ NETLIST_OUT=$(BUILD)/final.v \
 	  DEF_OUT=$(BUILD)/final.def $(OPENROAD) flow/finish.tcl)
 	$(call stage,image_final,STAGE_IN=$@ IMAGE=$(BUILD)/reports/final.png \
 	  openroad -python -no_init -threads $(THREADS) -exit flow/image.py)

@@ -37,51 +37,6 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 10 -macro_clustering_max_diameter 40 -repair_clock_nets
 
-# SRAM BRANCH
-# Every SRAM clock pin loads 25 fF, so each macro gets a buffer of its own at its pins, all driven
-# by one trunk buffer under the macro row and a branch buffer at the clock port.
-foreach iterm $sram_pins {
-  $iterm connect $clock_net
-}
-
-proc pin_names {iterms} {
-  lmap iterm $iterms {
-    format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }
-}
-
-set macro_inputs {}
-foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
-  set loads {}
-  set x 0.0
-  set y 0.0
-  foreach iterm $sram_pins {
-    if {[$iterm getInst] eq $inst} {
-      lappend loads $iterm
-      set box [$iterm getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    }
-  }
-  set location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads] - 3.0}]]
-  regexp {(u_[a-z]+[0-9])/u_macro$} [$inst getName] -> wrapper
-  set buffer [insert_buffer -net clk -load_pins [get_pins [pin_names $loads]] \
-    -buffer_cell BUFx16f_ASAP7_75t_SL -location $location \
-    -buffer_name sram_clkbuf_$wrapper -net_name sram_clk_$wrapper]
-  lappend macro_inputs [get_full_name $buffer]/A
-}
-
-set port_box [[$block findBTerm clk] getBBox]
-set port_x [expr {[$port_box xMin] / double($dbu)}]
-set trunk [insert_buffer -net clk -load_pins [get_pins $macro_inputs] \
-  -buffer_cell BUFx24_ASAP7_75t_SL -location [list [expr {$port_x + 10.0}] 100.0] \
-  -buffer_name sram_clkbuf_trunk -net_name sram_clk_trunk]
-insert_buffer -net clk -load_pins [get_pins [get_full_name $trunk]/A] \
-  -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $port_x 3.0] \
-  -buffer_name sram_clkbuf_branch -net_name sram_clk_branch
-
-detailed_placement
-
 # PROPAGATED CLOCK
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -154,9 +109,107 @@ utl::info FLW 305 [format "latest register %s at %.1f ps" [get_full_name $latest
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 
+# SRAM BRANCH
+# The SRAM clock pins lie near the north edge, far from the clock port, and each loads about 25 fF.
+# Each macro gets a chain of its own from the register tree: a buffer beside the tap, so that the
+# tree net carries only one more input, repeaters every 80 um along the run, and a last buffer at
+# the macro's pins, so that no long wire ends in the pin load. The tap is the buffer of the ungated
+# tree that gives the earliest estimated arrival at the pins.
+set wire_delay 0.33            ;# ps/um at the fast corner, repeated M5 wire and buffers
+set repeat_length 80.0         ;# um
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc pin_names {iterms} {
+  lmap iterm $iterms {
+    format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }
+}
+
+# Only buffers reached from the port through buffers alone qualify, since a gated branch stops.
+set taps {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lappend nets $output
+    lappend taps [list $inst [get_property [get_pins [$inst getName]/Y] arrival_min_rise] \
+      {*}[center [$inst getBBox]]]
+  }
+}
+
+set hookups {}
+foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
+  set loads [lmap iterm $sram_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
+  lassign [center [[lindex $loads 0] getBBox]] pin_x pin_y
+  set best ""
+  set best_estimate 1e30
+  foreach tap $taps {
+    lassign $tap tap_inst arrival tap_x tap_y
+    set estimate [expr {$arrival + $wire_delay * (abs($tap_x - $pin_x) + abs($tap_y - $pin_y))}]
+    if {$estimate < $best_estimate} {
+      set best $tap
+      set best_estimate $estimate
+    }
+  }
+  set tap_net [[[lindex $best 0] findITerm Y] getNet]
+  foreach iterm $loads {
+    $iterm connect $tap_net
+  }
+  regexp {(u_[a-z]+[0-9])/u_macro$} [$inst getName] -> wrapper
+  lappend hookups [list $wrapper $loads $best $pin_x $pin_y]
+}
+estimate_parasitics -placement
+
+# Buffers are inserted from the pins back to the tap, each taking the loads of the one before. The
+# run goes east or west first, then north.
+foreach hookup $hookups {
+  lassign $hookup wrapper loads tap pin_x pin_y
+  lassign $tap tap_inst arrival tap_x tap_y
+  set dx [expr {$pin_x - $tap_x}]
+  set dy [expr {$pin_y - $tap_y}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set stages [expr {int($length / $repeat_length) + 1}]
+  set load_pins [get_pins [pin_names $loads]]
+  for {set stage $stages} {$stage >= 0} {incr stage -1} {
+    set along [expr {$length * $stage / $stages}]
+    if {$along <= abs($dx)} {
+      set location [list [expr {$tap_x + ($dx < 0 ? -$along : $along)}] $tap_y]
+    } else {
+      set location [list $pin_x [expr {$tap_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]]
+    }
+    set buffer [insert_buffer -net [get_full_name [get_nets -of_objects [lindex $load_pins 0]]] \
+      -load_pins $load_pins -buffer_cell BUFx16f_ASAP7_75t_SL -location $location \
+      -buffer_name sram_clkbuf_${wrapper}_$stage -net_name sram_clk_${wrapper}_$stage]
+    set load_pins [get_pins [get_full_name $buffer]/A]
+  }
+  utl::info FLW 308 [format "%s hangs on %s (%.1f ps at the fast corner) through %d buffers over %.0f um" \
+    $wrapper [$tap_inst getName] $arrival [expr {$stages + 1}] $length]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SCAN ORDER
+source [file dirname [info script]]/restitch.tcl
+estimate_parasitics -placement
+
 # TIMING REPAIR
+# The kit's delay cells are barred with the other weak cells, but each gives more hold delay than a
+# buffer of its area.
 repair_timing -setup -skip_last_gasp
+unset_dont_use [get_lib_cells {*/HB*}]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells {*/HB*}]
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -47,6 +47,6 @@ set m9_strap {1.600 2.000 7.200}
 set scan_chains 8
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.42
 set hold_margin 5              ;# ps
 set sram_clock_lead 40         ;# ps, planned early SRAM clock branch at the fast corner
