@@ -17,7 +17,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 cts: $(BUILD)/cts.odb
 
 # ROUTING
-$(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl $(KIT) constraints/flow.sdc FORCE
+$(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl flow/reporting.tcl $(KIT) constraints/flow.sdc FORCE
 	$(hash)
 
 $(BUILD)/route.odb: $(BUILD)/route.hash
@@ -27,7 +27,7 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 route: $(BUILD)/route.odb
 
 # REPAIR ON EXTRACTED PARASITICS
-$(BUILD)/eco.hash: $(BUILD)/route.odb flow/eco.tcl $(KIT) constraints/flow.sdc FORCE
+$(BUILD)/eco.hash: $(BUILD)/route.odb flow/eco.tcl flow/reporting.tcl $(KIT) constraints/flow.sdc FORCE
 	$(hash)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash

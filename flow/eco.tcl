@@ -1,4 +1,5 @@
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/reporting.tcl
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
