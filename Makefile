@@ -141,6 +141,7 @@ test:
 # Rebuilds from the RTL to GDS, then runs the sign-off command and the project's own scripts. It
 # takes hours, so it stays out of the landing checks.
 include flow/backend.mk
+include flow/views.mk
 
 .PHONY: signoff
 signoff:

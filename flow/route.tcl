@@ -12,7 +12,7 @@ set reports $::env(REPORTS)/route
 file mkdir $reports
 
 # PIN ACCESS
-pin_access -bottom_routing_layer M2 -top_routing_layer M7
+pin_access
 
 # GLOBAL ROUTE
 # The reserved M7 bands are obstructions in the database, so the router keeps off them. Without
