@@ -147,6 +147,7 @@ include flow/views.mk
 signoff:
 	$(MAKE) final THREADS=$(THREADS)
 	status=0; \
+	  $(MAKE) check-views check-views-fault THREADS=$(THREADS) || status=1; \
 	  signoff run signoff/tdec.toml -j $(THREADS) || status=1; \
 	  THREADS=$(THREADS) bash scripts/signoff_own.sh $(BUILD)/final.odb build/signoff/tdec/report.json \
 	    $(BUILD)/scan.odb || status=1; \
