@@ -8,6 +8,11 @@ set_parasitics
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The flow leaves scan_en free at the functional period. Sign-off times it only in shift mode, at
+# 10 ns, and holds it at 0 in func mode, so its setup paths to the clock-gate test enables are not
+# repaired here.
+set_false_path -setup -from [get_ports scan_en]
+
 set reports $::env(REPORTS)/eco
 file mkdir $reports
 
