@@ -16,6 +16,12 @@ database) changes. All sizes, margins and layer choices are in `flow/settings.tc
 | `make check-floorplan` | our floorplan and scan check on `placed.odb` | pass or fail | 10 s |
 | `make check-floorplan-fault` | the same check on a copy with `ib_e[0]` moved by one track, which must fail | pass or fail | 20 s |
 | `make early` | `signoff run --early` on `placed.odb` | `build/signoff/tdec.early` | 2 min |
+| `make cts` | clock tree, SRAM clock chains, scan order, repair | `cts.odb` | 6 min |
+| `make route` | pin access, global route, repair, detailed route | `route.odb`, `reports/route/` | |
+| `make eco` | repair on extracted parasitics and routing of what changed | `eco.odb`, `reports/eco/` | |
+| `make final` | fill, final checks, netlist, DEF and GDS | `final.odb`, `final.v`, `final.gds` | |
+| `make views` | abstract, Liberty at SS, TT and FF, SPEF, netlists, pin order, SDC | `views/` | |
+| `make check-views` | the abstract's M7 bands and the models against the block | pass or fail | |
 
 `SUBBLOCKS` (1 or 2) picks the top's parameter, `THREADS` (default 8) is passed to every tool, and
 `TAG` gives a trial its own build folder (for example `make place TAG=-stock ABC_AREA=0`). Times
@@ -115,8 +121,9 @@ each chain inverts from flop to flop.
 
 ## Placement and repair
 
-Global placement is timing and routability driven at a target density of 0.60, with port
-buffers. Repair runs `repair_design`, then setup repair and hold repair over the slow and fast
+Global placement is timing and routability driven at a target density of 0.42, with port
+buffers. The 53% utilization counts the macros, so the cells fill only 34% of the rows beside them,
+and a target just above that spreads them over the whole core (runs/spread-placement-and-clock-order.rst). Repair runs `repair_design`, then setup repair and hold repair over the slow and fast
 corners with `constraints/flow.sdc`, in which `scan_en` is free so that shift paths get hold
 buffers. The SRAM clock pins are given a lead of 40 ps for hold repair only, since the clock tree
 will put them on an early branch, which keeps hold buffers off some 2,100 SRAM inputs.
@@ -135,3 +142,44 @@ The worst paths by unit are listed in `reports/func/setup_by_unit.txt`. With `fl
 path is `scan_en` to the SE pins, which only the flow times at the functional period. It has
 +80 ps at P = 1 and -1 ps at P = 2, where legalization took back the last picoseconds of repair.
 At P = 2 the drop estimate sits at the 1% that the grid is sized for.
+
+## Clock tree
+
+`flow/cts.tcl` takes the SRAM clock pins off the clock net and builds the tree for the registers
+and the 85 clock gates with SLVT buffers, clusters of 30 and clock wires estimated on M5. It then
+removes the balancing delay buffers on the path to the latest register while that register lies
+beyond 330 ps at SS.
+
+Each SRAM then gets a chain of its own: a buffer beside the tree buffer that gives the earliest
+estimated arrival at its pins (arrival plus 0.33 ps per um), repeaters every 80 um, and a last
+buffer at the pins, so that no long wire ends in the 25 fF pin load. The chains lead the register
+mean by at least 40 ps at FF (R9 in the design review).
+
+`flow/restitch.tcl` then rebuilds the eight chains by clock leaf, from the latest fast-corner
+arrival to the earliest in 10 ps buckets, so that a shift path rarely launches earlier than it
+captures. Setup and hold repair follow, with the kit's delay cells (`HB*`) allowed for hold only.
+
+## Routing and ECO
+
+`flow/route.tcl` runs pin access and global routing on M2 to M7 with the bands as blockages, repairs
+design rules, setup and hold on global-route parasitics, routes the changed nets again, and runs
+detailed routing. `flow/eco.tcl` extracts the routed database with the kit's rules and, if any
+slack is negative, repairs on those parasitics, removes the wires of every net whose pins were
+added, resized or moved, and routes them again. `flow/finish.tcl` places plain fillers of each
+Vt, and `make final` streams the GDS with KLayout.
+
+## Hand-off views
+
+`flow/views.tcl` writes the views from `final.odb`: the SPEF from the kit's extraction rules, a
+netlist without physical cells for timing and one with every cell and the supply pins for LVS, the
+pin order, the SDC, and the abstract. The abstract obstructs M7 only between the reserved bands,
+so the top can route through the bands over every copy. Each Liberty model is written in a session
+of its own with only its corner's Liberty loaded, from `constraints/views.sdc`, which has no driving
+cell or load because the model keeps both in every arc. `write_timing_model` keeps only the late
+clock-to-output, so each corner also gets `tdec_CORNER_early.lib` with the early clock-to-output for
+min analysis.
+
+`scripts/check_lef_bands.py` fails on any M7 shape inside a band, and `scripts/check_models.tcl`
+times the block and a wrapper around each model at SS, TT and FF and fails on any port whose setup,
+hold or clock-to-output differs by more than 10 ps. `make check-views-fault` runs both on a copy
+with one fault each, which they must reject.
