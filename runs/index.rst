@@ -86,3 +86,36 @@ standard cell but taps.
      - n/a
      - n/a
      - first-clock-tree-and-route
+   * - p1 spread placement
+     - cd84f15
+     - placement
+     - +289.8
+     - 0
+     - +5.3
+     - n/a
+     - n/a
+     - 54,834
+     - 8,682.8
+     - spread-placement-and-clock-order
+   * - p1 SRAM chains and scan order
+     - cd84f15
+     - clock tree
+     - -8.8 (flow SDC)
+     - -8.8
+     - -0.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - spread-placement-and-clock-order
+   * - p1 stronger tree buffers (trial)
+     - cd84f15 with the tree change
+     - clock tree
+     - +27.8
+     - 0
+     - +2.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - spread-placement-and-clock-order

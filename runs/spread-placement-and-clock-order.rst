@@ -101,6 +101,11 @@ at FF less the pin's arrival, and must be at least 40 ps.
      - 174.1
      - +44.6 to +69.4
      - 348.4
+   * - the same, with BUFx8 to BUFx16f tree buffers and a BUFx24 root
+     - 102.5 to 123.6
+     - 174.0
+     - +50.4 to +71.5
+     - 338.3
 
 The third arrangement showed the cause: a wire of 100 um or more that ends in a 25 fF pin load gave a
 182 ps slew at ``u_fb0``. The chains end in a buffer at the pins, so no long wire carries the pin load,
@@ -116,5 +121,7 @@ Not yet done
 
 - The routing run started from the clock tree of commit cd84f15, with the insertion of 359.6 ps.
   The isolating buffer was tried on the clock-tree stage only.
-- The insertion margin is under 2 ps even with that buffer. Clock routing on M5 to M7 and stronger
-  tree buffers below the clock gates are the next things to try.
+- With the isolating buffer and stronger tree buffers (BUFx8, BUFx12 and BUFx16f, a BUFx24 root) the
+  latest register arrives at 338.3 ps at SS, and the stage ends at +27.8 ps setup and +2.8 ps hold with
+  1,772 hold buffers. That tree was tried on the clock-tree stage only and goes into the next routing
+  run.
