@@ -26,7 +26,8 @@ own() {
 
 own scan_flush bash scripts/scan_flush.sh "$final"
 own xprop bash tests/xprop/run.sh
-own clock env STAGE_IN="$final" REPORTS="$log_dir/clock" openroad -no_init -exit scripts/check_clock.tcl
+own clock env STAGE_IN="$final" SPEF="$(dirname "$final")/views/tdec.spef" REPORTS="$log_dir/clock" \
+  openroad -no_init -exit scripts/check_clock.tcl
 own slvt env STAGE_IN="$final" openroad -no_init -exit scripts/check_slvt.tcl
 own floorplan env STAGE_IN="$final" FLOORPLAN_DB="$floorplan" \
   openroad -no_init -threads "$threads" -exit scripts/check_floorplan.tcl

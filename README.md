@@ -6,32 +6,40 @@ Hogfish-TDEC is the SCPPM turbo decoder of one receive channel of an optical gro
 decoded words into idle slots of a 38-bit outbound column bus. Sixteen abutted copies form a row. The block
 is hardened on ASAP7 at 900 MHz with eight SRAM macros.
 
-![Placed layout: frame buffers west, window and extrinsic SRAMs north, cells coloured by scan chain, reserved M7 bands in green](doc/placed.png)
+![Routed and filled layout: frame buffers west, window and extrinsic SRAMs north, cells coloured by scan chain over the fill, reserved M7 bands in green](doc/final.png)
 
-The block is **not signed off**. RTL, testbench and the flow through placement pass their checks. The first
-clock tree and routing attempt did not reach a routed database, and the whole sign-off run is still to be
-made (see Status).
+The block is **not signed off**. The RTL is frozen (runs/rtl-freeze.rst), and the flow reaches a routed,
+filled database and its GDS. The whole sign-off run and the project's own scripts have been run on it, and
+every miss stands in signoff/pending with its figure (see Status).
 
 ## Targets and results
 
+Figures marked "sign-off" come from the whole `signoff run` on run p1 route (flow of commit e2d200f).
+Paths through the SRAMs rest on their typical-only timing views, and power and drop on the
+specification's SRAM budgets, so those figures are estimates.
+
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| clock | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps setup uncertainty | +272.6 ps setup slack after placement, ideal clock | p1 placement, 885c22d |
-| hold | no negative slack at SS and FF, 8 ps uncertainty | +10.6 ps at FF after placement, ideal clock | p1 placement, 885c22d |
+| clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +151.2 ps in func at SS, +273.0 at TT, +339.0 at FF | sign-off, p1 route, e2d200f |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +5.3 ps at SS; -0.6 ps at FF on one scan path of 26,624 endpoints (open) | sign-off, p1 route, e2d200f |
+| scan shift | 100 MHz | +7,540 ps setup at SS; hold as in func | sign-off, p1 route, e2d200f |
 | throughput | at most 33,600 cycles a frame at 12 iterations | 32,348 cycles (about 70 Mbps) | sign-off bench `workload`, d589088 |
-| size | about 45,000 placed cells, at most 90,000 | 54,466 placed, 55,797 synthesized (P = 1) | p1 placement, 885c22d |
-| utilization | 53% at the floorplan | 53.4% at the floorplan, 53.0% placed | p1 placement, 885c22d |
-| outline | about 3:2, long side east-west | 240.0 x 149.6 um (1.60) | p1 placement, 885c22d |
-| SLVT share | at most 32% of cells | 13.9% | `scripts/check_slvt.tcl` on p1 placement |
-| static drop | 2% per rail (block budget 1%) | 0.57% VDD, 0.55% VSS, estimate at placement with default activity and typical-only SRAM power | p1 placement, 885c22d |
-| column pins | east pin at its west partner's offset, layer and width | all 93 pairs match | `make check-floorplan`, 885c22d |
-| M7 reservation | one third of M7 tracks, 8 um bands at 24 um pitch | 33.3% of M7 tracks as blockages | `make check-floorplan`, 885c22d |
-| scan | full scan, 8 chains | 12,697 flops in chains of 1,587 and 1,588, all flushed | `scripts/scan_flush.sh` on p1 placement |
-| clock insertion | at most 350 ps, SRAM pins included; SRAM lead at least 40 ps at FF | 330.7 ps at SS; SRAM lead +1.3 to +41.6 ps at FF, a miss on 10 of 12 pins; hold -38.7 ps after repair (estimated parasitics) | p1 clock tree, 5f0bcc1 |
-| timing models | Liberty at SS, TT and FF within 10 ps of the block | not built | open |
-| bench | every run passes on the RTL | 8 of 8 runs | sign-off `bench`, 8fad8d5 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, 8fad8d5 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off `mutants`, 8fad8d5 |
+| size | about 45,000 placed cells, at most 90,000 | 55,797 synthesized, 57,837 after routing without taps and fill | p1 route, e2d200f |
+| utilization | 53% at the floorplan | 53.1% at the floorplan, 54.3% routed | p1 route, e2d200f |
+| outline | about 3:2, long side east-west | 240.0 x 149.6 um (1.60) | p1 route, e2d200f |
+| SLVT share | at most 32% of cells | 13.8% at placement | `scripts/check_slvt.tcl`, p1 route |
+| static drop | 2% per rail (block budget 1%) | 0.54% VDD, 0.51% VSS at 65.2 mW, estimate | sign-off `ir`, p1 route |
+| column pins | east pin at its west partner's offset, layer and width | all 93 pairs match | `scripts/check_floorplan.tcl` on final.odb |
+| M7 reservation | one third of M7 tracks, 8 um bands at 24 um pitch | 33.3% as blockages; the abstract leaves all 10 bands open | `check_floorplan.tcl`, `check_lef_bands.py` |
+| scan | full scan, 8 chains | 12,697 flops in chains of 1,587 and 1,588, all flushed on the final netlist | `scripts/scan_flush.sh` on final.odb |
+| clock insertion | at most 350 ps, SRAM pins included | 337.5 ps at SS, skew 132.0 ps at SS and 88.7 ps at FF | `scripts/check_clock.tcl` on final.odb, own extraction |
+| SRAM clock lead | at least 40 ps at FF | +48.7 to +73.5 ps at FF | `scripts/check_clock.tcl` on final.odb |
+| clock slew | sign-off limit 60 ps | 99.2 ps at TT on 98 of 12,697 register clock pins (open) | sign-off `clocks`, p1 route |
+| routing | clean in DRC and LVS | router 0 markers; the GDS misses 190 M2 shapes and the kit deck reports four rules (open) | sign-off `drc`, `lvs`, p1 route |
+| timing models | Liberty at SS, TT and FF within 10 ps of the block | within 0.42 ps on every port at every corner | `scripts/check_models.tcl` on final.odb |
+| bench | every run passes on the RTL and netlists | 8 of 8 runs on the RTL, 16 of 16 gate-level items | sign-off `bench`, `gatesim`, p1 route |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, p1 route |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off `mutants`, p1 route |
 
 At P = 2 the decoder would take 17,253 cycles a frame (1.88 times P = 1), and a full row would then be
 bound by the inbound bus to one frame per 20,160 cycles a copy, about 112 Mbps each. P = 2 was built and
@@ -71,18 +79,35 @@ takes about 35 minutes.
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | the table of runs and a record of each run that decided something |
 
+## Sign-off
+
+    make signoff
+
+rebuilds the block from a clean checkout to GDS, writes and checks the hand-off views, runs
+`signoff run signoff/tdec.toml` in both modes at SS, TT and FF, and then the project's own scripts
+(`scripts/signoff_own.sh`): scan flush of every chain on the final netlist, the four-state reset run,
+clock insertion and SRAM lead on the routed database, SLVT share, floorplan and pins, and the static
+drop against the block's 1% budget. It takes about four hours on 8 threads, most of it in detailed
+routing, so it stays out of CI. The block has one level, so there is no flat timing across levels to
+run.
+
 ## Status
 
-Closed: specification, reference model, full RTL at P = 1 and 2, testbench, coverage and mutants,
-constraints by mode, the flow through placement on the designed floorplan, and the choice of P = 1.
+Closed: specification, reference model, full RTL (frozen at d589088, runs/rtl-freeze.rst), testbench,
+coverage and mutants, constraints by mode, the flow to a routed and filled GDS, the hand-off views and
+their checks, and the project's own scripts on the routed block.
 
-Open:
+Open, each with its figure in signoff/pending:
 
-- The clock tree's early SRAM branch (lead at FF as low as +1.3 ps against 40) and hold after the tree
-  (-38.7 ps at FF), detailed routing (19,043 markers
-  after the first iteration of the first attempt), fill, GDS, and the whole sign-off run in both modes.
-  `make signoff` holds the back-end stages, the sign-off command and the project's own scripts (scan flush,
-  four-state run, clock insertion and SRAM lead, SLVT share, floorplan and pins, static drop against 1%).
-- Hand-off views (LEF abstract with the M7 bands left open, Liberty at three corners, SPEF, netlist).
-- The static drop with the workload's activity, and the Liberty check against the block.
-- The block has one level, so there is no flat timing across levels to run.
+- Hold at FF misses by 0.6 ps on one scan path. The ECO stage that would add its buffer broke the
+  routing in its incremental route (runs/first-routed-block.rst) and now only reports.
+- Clock slew reaches 99.2 ps at TT against 60 ps on 98 register clock pins behind the extrinsic banks'
+  clock gates.
+- The GDS misses 190 M2 shapes of the database, which KLayout's DEF reader joined while streaming, and
+  the kit's DRC deck reports M2 and M3 corner spacing and V1 enclosure markers that stock blocks do not
+  have.
+- The comparison of the final netlist with the RTL finds 184 registers whose next states differ and 57
+  undecided, while the final netlist is proved equal to the synthesized one and passes every
+  gate-level bench run.
+- A stronger clock tree (BUFx8 to BUFx16f, isolated SRAM chains) was tried on the clock-tree stage
+  only; it keeps 11.7 ps more of the insertion budget.
