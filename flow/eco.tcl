@@ -16,6 +16,10 @@ set_false_path -setup -from [get_ports scan_en]
 set reports $::env(REPORTS)/eco
 file mkdir $reports
 
+# The database is written ahead of the extraction, because extract_parasitics drops the router's
+# patch wires.
+write_db $::env(STAGE_OUT)
+
 # EXTRACTION
 # One extraction serves both corners, read into each of them.
 define_process_corner -ext_model_index 0 X
@@ -30,4 +34,3 @@ report_slack "routed"
 # Left out for now. The incremental route after 26 hold buffers (70 nets without wires) reported
 # 790,643 markers at 30% of its first iteration, against 0 before the repair, so the routed
 # database goes to fill as it is and its misses are listed.
-write_db $::env(STAGE_OUT)
