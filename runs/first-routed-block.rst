@@ -68,6 +68,48 @@ That route reported 790,643 markers at 30% of its first iteration, against 0 bef
 We have not found the cause yet. The ECO stage now extracts and reports only, and the routed database
 goes to fill as it is.
 
+First sign-off run and the lost patches
+---------------------------------------
+
+The whole sign-off run on that database passed 22 checks and failed six. Two of the failures had one
+cause. The routing check found 23,774 M2 minimum-area markers and 4,952 corner-spacing markers on M2
+to M6 on a block that the router had finished with none, and noted::
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO stage had written its database after its extraction, so the router's patch wires were lost
+before fill and the GDS, and the kit's DRC deck then reported V1 enclosure and corner spacing in the
+same places. The ECO stage now writes the database first (commit e959e53), and the block was rebuilt
+from the route stage on. The GDS log then had no joined paths. The second whole run passed routing,
+and its DRC and LVS items all passed; those two checks failed only on the first run's pending rows,
+which were removed after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first run (patches lost)
+     - second run
+   * - slack
+     - hold -0.6 ps at FF on one scan path in func and shift, setup +151.2 ps at SS
+     - the same
+   * - clocks
+     - slew 99.2 ps at TT on 98 register clock pins, limit 60
+     - the same
+   * - routing
+     - 13 of 18 items fail, Min_Area/M2 23,774, Corner_Spacing/M3 3,980
+     - pass
+   * - drc
+     - V1.M2.EN.2 13,648, M3.S.6 1,106, M2.S.6 154, V1.S.3 7 in 72 of 360 windows, and 190 M2 shapes
+       missing from the GDS
+     - pass, beyond the 17 rules that stock blocks break too
+   * - lvs
+     - the same 190 M2 shapes missing from the GDS
+     - pass
+   * - rtl
+     - 184 of 13,583 registers differ from the RTL, 57 undecided
+     - the same
+
 Not done
 --------
 

@@ -119,3 +119,25 @@ standard cell but taps.
      - n/a
      - n/a
      - spread-placement-and-clock-order
+   * - p1 route, first sign-off (patches lost)
+     - e2d200f
+     - sign-off run
+     - +151.2
+     - 0
+     - -0.6
+     - 0
+     - router 0; sign-off routing over 30,700, kit deck 14,915 in 72 of 360 windows
+     - 57,837
+     - 9,094.1
+     - first-routed-block
+   * - p1 route, rebuilt from the route stage
+     - e959e53
+     - sign-off run
+     - +151.2
+     - 0
+     - -0.6
+     - 0
+     - 0 (router, sign-off routing, kit deck in 72 of 360 windows, LVS)
+     - 57,837
+     - 9,094.1
+     - first-routed-block
