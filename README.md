@@ -27,7 +27,7 @@ specification's SRAM budgets, so those figures are estimates.
 | scan shift | 100 MHz | +7,540 ps setup at SS; hold as in func | sign-off, p1 route, e959e53 |
 | throughput | at most 33,600 cycles a frame at 12 iterations | 32,348 cycles (about 70 Mbps) | sign-off bench `workload`, d589088 |
 | size | about 45,000 placed cells, at most 90,000 | 55,797 synthesized, 57,837 after routing without taps and fill | p1 route, e959e53 |
-| utilization | 53% at the floorplan | 53.1% at the floorplan, 54.3% routed | p1 route, e959e53 |
+| utilization | 53% at the floorplan | 53.4% at the floorplan, 53.1% placed, 54.3% routed | p1 route, e959e53 |
 | outline | about 3:2, long side east-west | 240.0 x 149.6 um (1.60) | p1 route, e959e53 |
 | SLVT share | at most 32% of cells | 13.8% at placement | `scripts/check_slvt.tcl`, p1 route |
 | static drop | 2% per rail (block budget 1%) | 0.54% VDD, 0.51% VSS at 65.2 mW, estimate | sign-off `ir`, p1 route |
