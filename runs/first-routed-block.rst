@@ -82,7 +82,7 @@ before fill and the GDS, and the kit's DRC deck then reported V1 enclosure and c
 same places. The ECO stage now writes the database first (commit e959e53), and the block was rebuilt
 from the route stage on. The GDS log then had no joined paths. The second whole run passed routing,
 and its DRC and LVS items all passed; those two checks failed only on the first run's pending rows,
-which were removed after it.
+which were removed after it. A run of ``--only lvs,drc`` on the final pending list then passed both.
 
 .. list-table::
    :header-rows: 1
