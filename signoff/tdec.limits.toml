@@ -92,3 +92,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_frame_cycles"
 max = 33600
+
+# OUTLINE, from RTL freeze: 53% starting utilization of the frozen netlist with scan flops, die 240.0 x 149.6 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 35904
