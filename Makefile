@@ -39,7 +39,7 @@ define stage
 endef
 
 # SYNTHESIS
-SYNTH_INPUTS := $(RTL) flow/config.mk constraints/flow.sdc
+SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth_canonicalize.tcl constraints/flow.sdc
 $(BUILD)/synth.hash: $(SYNTH_INPUTS) FORCE
 	$(hash)
 

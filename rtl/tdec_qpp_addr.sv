@@ -43,6 +43,12 @@ module tdec_qpp_addr #(
   logic [7:0] odd_increment;
   logic       carry;
 
+  // The growth and the modulus are multiples of four, so the increments keep the two low bits of
+  // their first step. Those bits are wired, not registered, because a register that only ever
+  // reloads one value is removed by synthesis and then has no partner in the netlist.
+  assign even_increment[1:0] = EVEN_STEP[1:0];
+  assign odd_increment[1:0] = ODD_STEP[1:0];
+
   assign carry = phase == 4'd9;
 
   always_ff @(posedge clk) begin
@@ -59,14 +65,14 @@ module tdec_qpp_addr #(
         phase <= 4'd0;
         even_quotient <= EVEN_START;
         odd_quotient <= ODD_START;
-        even_increment <= EVEN_STEP;
-        odd_increment <= ODD_STEP;
+        even_increment[7:2] <= EVEN_STEP[7:2];
+        odd_increment[7:2] <= ODD_STEP[7:2];
       end else begin
         phase <= carry ? 4'd0 : phase + 4'd1;
         even_quotient <= add_mod(even_quotient, even_increment, carry);
         odd_quotient <= add_mod(odd_quotient, odd_increment, carry);
-        even_increment <= add_mod(even_increment, GROWTH, 1'b0);
-        odd_increment <= add_mod(odd_increment, GROWTH, 1'b0);
+        even_increment[7:2] <= 6'(add_mod(even_increment, GROWTH, 1'b0) >> 2);
+        odd_increment[7:2] <= 6'(add_mod(odd_increment, GROWTH, 1'b0) >> 2);
       end
     end
   end
