@@ -7,7 +7,7 @@ CELL_GDS := $(foreach tag,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a
 .PHONY: cts route eco finish gds final
 
 # CLOCK TREE
-$(BUILD)/cts.hash: $(PLACED) flow/cts.tcl $(KIT) constraints/flow.sdc FORCE
+$(BUILD)/cts.hash: $(PLACED) flow/cts.tcl flow/restitch.tcl flow/clock_slew.tcl $(KIT) constraints/flow.sdc FORCE
 	$(hash)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
@@ -17,7 +17,8 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 cts: $(BUILD)/cts.odb
 
 # ROUTING
-$(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl flow/reporting.tcl $(KIT) constraints/flow.sdc FORCE
+$(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl flow/clock_slew.tcl flow/reporting.tcl $(KIT) \
+    constraints/flow.sdc FORCE
 	$(hash)
 
 $(BUILD)/route.odb: $(BUILD)/route.hash
@@ -27,12 +28,23 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 route: $(BUILD)/route.odb
 
 # REPAIR ON EXTRACTED PARASITICS
-$(BUILD)/eco.hash: $(BUILD)/route.odb flow/eco.tcl flow/reporting.tcl $(KIT) constraints/flow.sdc FORCE
+# Extraction runs in sessions of its own, because it drops the router's patch wires from the
+# database in memory.
+ECO_REPORTS := $(BUILD)/reports/eco
+
+$(BUILD)/eco.hash: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/reporting.tcl $(KIT) \
+    constraints/flow.sdc FORCE
 	$(hash)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
-	$(call stage,eco,STAGE_IN=$(BUILD)/route.odb STAGE_OUT=$@ REPORTS=$(BUILD)/reports $(OPENROAD) flow/eco.tcl)
-	@grep -h "FLW-04\|FLW-06" $(BUILD)/logs/eco.log
+	@mkdir -p $(ECO_REPORTS)
+	$(call stage,extract_route,STAGE_IN=$(BUILD)/route.odb SPEF_OUT=$(ECO_REPORTS)/route.spef LABEL=routed \
+	  $(OPENROAD) flow/extract.tcl)
+	$(call stage,eco,STAGE_IN=$(BUILD)/route.odb SPEF_IN=$(ECO_REPORTS)/route.spef STAGE_OUT=$@ \
+	  REPORTS=$(BUILD)/reports $(OPENROAD) flow/eco.tcl)
+	$(call stage,extract_eco,STAGE_IN=$@ SPEF_OUT=$(ECO_REPORTS)/eco.spef LABEL="after eco" \
+	  $(OPENROAD) flow/extract.tcl)
+	@grep -h "FLW-04" $(BUILD)/logs/extract_route.log $(BUILD)/logs/eco.log $(BUILD)/logs/extract_eco.log
 
 eco: $(BUILD)/eco.odb
 

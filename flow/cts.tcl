@@ -109,6 +109,10 @@ utl::info FLW 305 [format "latest register %s at %.1f ps" [get_full_name $latest
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 
+# CLOCK SLEW
+source [file dirname [info script]]/clock_slew.tcl
+fix_clock_slew $clock_slew_target -placement
+
 # SRAM BRANCH
 # The SRAM clock pins lie near the north edge, far from the clock port, and each loads about 25 fF.
 # Each macro gets a chain of its own from the register tree: a buffer beside the tap, so that the

@@ -15,22 +15,69 @@ set_false_path -setup -from [get_ports scan_en]
 
 set reports $::env(REPORTS)/eco
 file mkdir $reports
+set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $eco_hold_margin}]
 
-# The database is written ahead of the extraction, because extract_parasitics drops the router's
-# patch wires.
-write_db $::env(STAGE_OUT)
-
-# EXTRACTION
-# One extraction serves both corners, read into each of them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $reports/routed.spef
+# EXTRACTED PARASITICS
 foreach corner {slow fast} {
-  read_spef -corner $corner $reports/routed.spef
+  read_spef -corner $corner $::env(SPEF_IN)
 }
 report_slack "routed"
 
+# CELLS BEFORE REPAIR
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
 # REPAIR
-# Left out for now. The incremental route after 26 hold buffers (70 nets without wires) reported
-# 790,643 markers at 30% of its first iteration, against 0 before the repair, so the routed
-# database goes to fill as it is and its misses are listed.
+# Unchanged cells are locked while the new ones are legalised, so that no routed cell moves.
+global_route -start_incremental
+unset_dont_use [get_lib_cells {*/HB*}]
+repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning
+set_dont_use [get_lib_cells {*/HB*}]
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 410 "eco: [llength $changed] cells added or resized with a hold margin of $margin ps"
+
+if {[llength $changed]} {
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The wires of every net on a changed cell are removed, and only those nets are routed again.
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 411 "eco: [llength $nets] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 40 -verbose 1
+  utl::info FLW 412 "eco: detailed route, [count_markers $reports/drc.rpt] violations"
+} else {
+  global_route -end_incremental
+}
+
+write_db $::env(STAGE_OUT)

@@ -17,7 +17,9 @@ pin_access
 # GLOBAL ROUTE
 # The reserved M7 bands are obstructions in the database, so the router keeps off them. Without
 # -allow_congestion an overflow stops the stage here.
+# Metal 2 takes most of the cells' pin access, so it is kept emptier than the layers above it.
 set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment M2 $m2_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "global route"
@@ -25,15 +27,17 @@ report_slack "global route"
 # REPAIR AT GLOBAL ROUTE
 # The routed clock tree skews the registers differently from the estimate that hold was repaired
 # on, so hold is repaired again on global-route parasitics, with the same delay cells.
-repair_design
+source [file dirname [info script]]/clock_slew.tcl
 global_route -start_incremental
+fix_clock_slew $route_slew_target -global_routing
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
 estimate_parasitics -global_routing
 
 repair_timing -setup -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB*}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use [get_lib_cells {*/HB*}]
 global_route -start_incremental
 detailed_placement

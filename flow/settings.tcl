@@ -33,6 +33,9 @@ set south_pin_size {0.024 0.240}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set max_routing_layer M7
+set m2_adjustment 0.5
+set route_hold_margin 15       ;# ps, extraction moved hold by up to 5.3 ps from global route
+set eco_hold_margin 5          ;# ps, on extracted parasitics
 
 # POWER GRID
 set rail_width 0.018
@@ -50,3 +53,9 @@ set scan_chains 8
 set place_density 0.42
 set hold_margin 5              ;# ps
 set sram_clock_lead 40         ;# ps, planned early SRAM clock branch at the fast corner
+
+# CLOCK TREE
+# Routed clock nets read up to 99 ps at the typical corner where the placement estimate had
+# stayed under 80 ps at the slow one, so both targets sit well below sign-off's 60 ps.
+set clock_slew_target 45       ;# ps at the slow corner, placement parasitics
+set route_slew_target 50       ;# ps at the slow corner, global-route parasitics
