@@ -133,19 +133,12 @@ if {$corner eq ""} {
   }
   utl::info FLW 604 "[expr {[llength $gaps] / 2}] $band_layer gaps obstructed, bands left open"
 
-  # HAND-OFF SDC
-  # write_sdc fixes the port budgets to the register clock pin nearest the mean arrival, so that the
-  # hand-off SDC needs none of the procedures that func.sdc sources.
-  read_spef $views/tdec.spef
-  set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
-  write_sdc -no_timestamp $views/tdec.sdc
   exit
 }
 
-# TIMING MODEL
-# Each corner is written in a session of its own with only that corner's Liberty loaded, so that no
-# arc of the model can come from another corner's view.
+# CORNER SESSION
+# Each corner is loaded in a session of its own with only that corner's Liberty, so that no arc of
+# the model and no figure of the SDC can come from another corner's view.
 source [file dirname [info script]]/settings.tcl
 source $platform_dir/liberty_suppressions.tcl
 foreach tag $vt_tags {
@@ -159,6 +152,78 @@ foreach macro $macro_masters {
 read_db $::env(STAGE_IN)
 read_spef $views/tdec.spef
 set ::clock_tree_built 1
+
+# HAND-OFF SDC
+# A mode's constraints can't be unloaded, so each mode gets a session of its own. The block's
+# constraints count the port budgets from the clock arrival at one register clock pin. The written
+# SDC keeps the budgets but counts them from the clk port, moved by that pin's arrival in this
+# session, late for -max and early for -min as OpenSTA takes them.
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+  read_sdc constraints/$mode.sdc
+  set expanded $work/tdec_${mode}_$corner.expanded.sdc
+  write_sdc -no_timestamp $expanded
+
+  set delay_line {^(set_input_delay|set_output_delay) (-?[0-9.]+) (-clock \[get_clocks \{clk\}\])}
+  append delay_line { (-min|-max) (-add_delay) (?:-reference_pin \[get_pins \{(.+)\}\] )?}
+  append delay_line {(\[get_ports \{[^{}]+\}\])$}
+  set arrivals [dict create]
+  set body {}
+  set listing [open $expanded]
+  while {[gets $listing line] >= 0} {
+    if {[regexp {^#} $line]} {
+      continue
+    }
+    if {[regexp {^set_(input|output)_delay } $line]} {
+      if {![regexp $delay_line $line -> command budget clock side add pin ports]} {
+        utl::error FLW 607 "port delay not understood in $expanded: $line"
+      }
+      set shift 0.0
+      if {$pin ne ""} {
+        if {![dict exists $arrivals $pin]} {
+          dict set arrivals $pin [list [get_property [get_pins $pin] arrival_max_rise] \
+            [get_property [get_pins $pin] arrival_min_rise]]
+        }
+        lassign [dict get $arrivals $pin] late early
+        set shift [expr {$side eq "-max" ? $late : $early}]
+        if {$command eq "set_output_delay"} {
+          set shift [expr {-$shift}]
+        }
+      }
+      set line [format "%s %.3f %s %s %s %s" $command [expr {$budget + $shift}] $clock $side $add $ports]
+    }
+    lappend body $line
+    if {[regexp {^current_design } $line]} {
+      lappend body "set_units -time ps -capacitance fF"
+    }
+  }
+  close $listing
+
+  set sdc [open $views/tdec_${mode}_$corner.sdc w]
+  puts $sdc "# Constraints of tdec in $mode mode at the $corner corner, for the netlist and parasitics"
+  puts $sdc "# of the same hand-off. Times are in ps and loads in fF."
+  dict for {pin times} $arrivals {
+    lassign $times late early
+    puts $sdc "#"
+    puts $sdc "# The block's own constraints count every port budget from the clock arrival at the register"
+    puts $sdc "# nearest the mean arrival, $pin,"
+    puts $sdc [format "# which is %.3f ps late and %.3f ps early at this corner. Here the budgets count" $late $early]
+    puts $sdc "# from the clk port. An input delay is the block's budget plus that arrival and an output"
+    puts $sdc "# delay the budget less it, with the late arrival for -max and the early one for -min."
+  }
+  if {![dict size $arrivals]} {
+    puts $sdc "#"
+    puts $sdc "# The block's own constraints count the port budgets from the clk port on this database, as"
+    puts $sdc "# the numbers below do."
+  }
+  puts $sdc ""
+  puts $sdc [join $body \n]
+  close $sdc
+  utl::info FLW 608 "tdec_${mode}_$corner.sdc: [dict size $arrivals] reference pins replaced by their arrival"
+  exit
+}
+
+# TIMING MODEL
 read_sdc constraints/views.sdc
 write_timing_model -library_name tdec_$corner -cell_name tdec $work/tdec_$corner.lib
 

@@ -1,0 +1,269 @@
+Hogfish-TDEC integration notes
+==============================
+
+A row of the receiver holds sixteen abutted copies of ``tdec``, each 240.0 by 149.6 um on ASAP7 and
+clocked at 900 MHz. The inbound and outbound column buses enter each copy at its west edge and leave at
+its east edge, so the copies connect to each other by abutment and the top routes nothing between them.
+The top supplies the clock, the reset, the scan ports and the channel number strap at the south edge of
+every copy, joins the supply straps on M9 and may route its own buses on M7 through the reserved bands.
+
+The block is not signed off yet. Figures marked (closing run) will come from the closing run of the
+flow, which has not been made, and every figure on an SRAM path is an estimate because the SRAM models
+are typical-only (see Estimates).
+
+Views
+-----
+
+The hand-off views are written from the routed and filled database by ``make views`` into
+``build/flow/p1/views``. ``make check-views`` checks them, and ``make check-views-fault`` shows that
+each check rejects a copy of its input with one deliberate fault. The GDS is ``build/flow/p1/final.gds``
+from ``make final``. ``make views VIEWS_PARASITICS=estimate`` writes trial views from a database that is
+not routed into ``views-estimate``, which is never handed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tdec.lef``
+     - abstract: outline, signal pins, M9 supply pins, obstructions with the M7 bands left open
+   * - ``tdec.v``
+     - netlist for timing and simulation, without taps and fill
+   * - ``tdec_physical.v``
+     - netlist with every cell and the supply pins, for LVS
+   * - ``tdec.spef``
+     - parasitics extracted with the kit's rules, one extraction corner for SS, TT and FF
+   * - ``tdec_SS.lib``, ``tdec_TT.lib``, ``tdec_FF.lib``
+     - timing models, late clock-to-output
+   * - ``tdec_SS_early.lib`` and so on
+     - the same models with the early clock-to-output, read with ``read_liberty -min``
+   * - ``tdec_func_SS.sdc`` and so on
+     - standalone constraints of each mode at each corner (see Port budgets)
+   * - ``tdec.pins``
+     - side, layer, centre offset and width of every signal pin
+
+The models carry no driving cell, load, uncertainty, derate or port budget. The top applies its own.
+They were within 0.42 ps of the block on every port at SS, TT and FF (``scripts/check_models.tcl`` on
+run p1 route, commit e959e53).
+
+Abutment and pin order
+----------------------
+
+Every east pin sits at its west partner's offset, layer and width, so ``ib_e[i]`` of one copy lands on
+``ib_w[i]`` of its east neighbour and ``ob_e[i]`` on ``ob_w[i]``. The 93 column pins are on M4, 0.240 um
+deep and 0.024 um wide, one every 0.384 um from y = 8 um up. Bits 0 to 54 of the inbound bus take the
+first 55 places and bits 0 to 37 of the outbound bus the next 38. The floorplan fixes every pin, and
+``tdec.pins`` lists the exact centres. ``scripts/check_pins_lef.py`` checks the pairs in the abstract and,
+run under ``openroad -python`` with the database, also in the database and that both hold the same pins.
+Its fault test moves ``ib_e[0]`` up by one track in a copy of the abstract and in a copy of the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position (um from the south-west corner)
+   * - ``ib_w``, ``ob_w``
+     - west
+     - M4
+     - y = 8.0 to 43.3
+   * - ``ib_e``, ``ob_e``
+     - east
+     - M4
+     - the same y as the west partner
+   * - ``clk``, ``scan_en``, ``rst_n``, ``id``
+     - south
+     - M5
+     - x = 117.0 to 129.0, ``clk`` at 120.0
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - south
+     - M5
+     - under the strip of chain i, from x = 14.9 (``scan_in[0]``) to 225.0 (``scan_out[7]``)
+
+Each copy forwards both buses with exactly two cycles of delay. The west bus registers sit within a few
+microns of the west pins and the east registers drive the east pins directly, and the crossing of about
+210 um between them has a full cycle of buffered wire. Copy n of the row, counted from the west end
+(n = 0 to 15), therefore sees a word 2n cycles after copy 0, and a word leaves the east end of the row 32
+cycles after it enters the west end. The top drives the inbound bus into ``ib_w`` of the westmost copy and
+idle words (bit 37 at 0) into its ``ob_w``, and takes the outbound bus from ``ob_e`` of the eastmost copy.
+
+South edge, reset and channel strap
+-----------------------------------
+
+``rst_n`` is synchronous and active low. It is registered at the south edge and then goes through one more
+register stage. The top can reset each copy on its own, because the pass-through registers have no reset
+and keep forwarding both buses, so the other fifteen channels keep running. Every output is known once
+``rst_n`` has been sampled at 0 for 3 cycles and 2 more cycles have passed. The full rules are in the
+interface specification (Reset).
+
+``id[3:0]`` is a static strap. The top ties each copy's ``id`` to its channel number with tie cells, and
+every copy in a row must have its own number, since a copy takes exactly the transfers whose channel field
+equals ``id``. The strap has the same 500 ps input budget as ``rst_n``, which a tie-off meets.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge. The tree inside the copy reaches every flop, the clock
+gates and the twelve SRAM clock pins, and its insertion to the latest sink is limited to 350 ps at every
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - insertion to the latest sink (ps)
+     - 337.5
+     - (closing run)
+     - (closing run)
+     - ``scripts/check_clock.tcl``, run p1 route, commit e959e53 (SS)
+   * - register skew (ps)
+     - 132.0
+     - (closing run)
+     - 88.7
+     - the same
+   * - arrival at the register that the port budgets count from, late and early (ps)
+     - (closing run)
+     - (closing run)
+     - (closing run)
+     - the comment at the top of each written SDC
+
+The timing models refer every arc to the ``clk`` pin and include the copy's insertion at their corner.
+The top therefore times each abutment as a path from the east registers of one copy to the west
+registers of its neighbour, with its own clock arrival at each of the two ``clk`` pins. Every copy has
+the same tree, so the top aligns adjacent copies by balancing its own tree to the sixteen ``clk`` pins.
+A copy whose ``clk`` arrives later than its west neighbour's loses the difference from the hold margin of
+that abutment. At FF that margin is the early clock-to-output of ``ib_e`` and ``ob_e`` less the hold arc
+of ``ib_w`` and ``ob_w``, (closing run) ps at its worst. The block itself was closed with minimum port
+delays of 0 ps, that is, with the west neighbour's fastest output arriving with the clock.
+
+The SRAMs are clocked from an early branch of their own. Each macro has a chain from an early buffer of
+the tree, with repeaters every 80 um and a last buffer at its clock pins, and the chains lead the mean
+register arrival by +48.7 to +73.5 ps at FF (``scripts/check_clock.tcl``, run p1 route, commit
+e959e53), against 40 ps needed for the macros' input hold. The branch is inside the copy and needs
+nothing from the top, but it is left out of the mean arrival that the port budgets count from.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH) on one of 8 chains. In run p1 route (commit e959e53) the 12,697 flops
+form seven chains of 1,587 and one of 1,588, and every chain passed the flush on the final netlist. The
+chains are ordered by clock arrival after the tree is built, so the closing run's chain lengths are
+(closing run). SDFH has only an inverted output, so each chain
+inverts from flop to flop, and the test program must account for it.
+
+``scan_en`` high selects shift and also opens every clock gate through its test enable. Shift runs at
+100 MHz (10 ns), with the tester strobing every port at 20% of the period, which is the 2,000 ps budget
+in ``shift`` mode. Shift setup had +7,540 ps at SS in sign-off (run p1 route, commit e959e53).
+``scan_en`` must be held at 0 in functional operation.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide, one of each every 7.2 um (34 of each),
+running north to south over the core from y = 1.071 to 148.509 um. The top must join every strap of every copy. The
+block's drop figures assume that each strap is fed, and a copy fed from fewer straps will see more drop
+than stated here.
+
+The specification allows 2% static drop per rail. The drops of the chip grid and of the block add, so we
+share the budget: 1% inside the block from its M9 pins to the cells, and 1% for the chip grid from the
+supply to the M9 pins of every copy (design review, R8). The block had 0.54% on VDD and 0.51% on VSS at
+65.2 mW (sign-off ``ir``, run p1 route, commit e959e53), both estimates for the reason below. The block grid under M9 has M8 straps at the same
+pitch, M5 and M6 straps at 2.7 um and via stacks on M7 only in the gaps between the reserved bands.
+
+A copy draws 65.2 mW at the workload (same run), so a row of sixteen draws about 1.04 W. The figure is an
+estimate, because the eight SRAMs enter with the specification's budgets of 2.5 mW for each frame buffer
+and 1.5 mW for each other SRAM, 14 mW in all.
+
+Reserved M7 bands
+-----------------
+
+One third of the M7 tracks over the row belongs to the top. It is reserved as ten bands of 8 um at a
+24 um pitch over the full height, centred in each pitch (x = 8 to 16 um, 32 to 40 um and so on to 224 to
+232 um). The die width of 240 um is a whole number of pitches, so the bands line up over every copy in the
+row. Inside the copy the bands are routing blockages and carry no wire and no supply strap.
+
+The abstract leaves the ten bands free of M7 obstruction and obstructs the eleven gaps between them, so
+the top can route through the bands over every copy. Every other layer that the block uses is obstructed
+over the whole outline. ``scripts/check_lef_bands.py`` fails on any M7 shape inside a band, and its fault
+test fills one band.
+
+Port budgets
+------------
+
+The block's own constraints count every port budget from the clock arrival at the register nearest the
+mean register arrival, so the budgets need no knowledge of the tree. Minimum port delays are 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input, max (ps)
+     - output, max (ps)
+   * - ``ib_w``, ``ob_w``
+     - ``func``
+     - 450
+     -
+   * - ``ib_e``, ``ob_e``
+     - ``func``
+     -
+     - 400
+   * - ``rst_n``, ``id``, ``scan_en``, ``scan_in``
+     - ``func``
+     - 500
+     -
+   * - ``scan_out``
+     - ``func``
+     -
+     - 400
+   * - every port
+     - ``shift``
+     - 2,000
+     - 2,000
+
+Inputs are driven by a BUFx4_ASAP7_75t_L and outputs load 5 fF. ``func`` has a 1,111 ps period,
+``shift`` 10,000 ps, both with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV on cells and wires
+(10% on the SRAMs). The specification derives the budgets (Timing budget).
+
+The standalone SDCs (``tdec_func_SS.sdc`` and so on) hold the same clock, case analysis, derates, drivers,
+loads and budgets, but count the budgets from the ``clk`` port. Each input delay is the budget plus the
+clock arrival at that register at the file's corner, and each output delay the budget less it, with the
+late arrival for max and the early arrival for min. The comment at the top of each file names the register
+and gives both arrivals. ``scripts/check_sdc_views.py`` requires that each file calls only constraint
+commands and sources nothing, that it loads in OpenSTA against ``tdec.v`` and the kit's Liberty without a
+warning, and that every port slack under it is within 0.05 ps of the slack under the block's own
+constraints. Its fault test feeds it the block's own constraints, an unknown command, a port that does not
+exist and a budget 10 ps off.
+
+Estimates
+---------
+
+The SRAMs ship a typical view only, which the flow and sign-off apply at every corner with a 10% derate.
+Every figure on a path through an SRAM is therefore an estimate:
+
+- setup and hold slack of SRAM paths, and the 50 ps SRAM input hold met by the early clock branch
+- the clock lead of the SRAM branch and the model's clock figures through the SRAM clock pins
+- power, which takes the SRAMs from the specification's budgets, and the static drop that follows from it
+
+The SPEF holds one extraction corner, which the models and the SDC checks use at SS, TT and FF.
+
+Open items
+----------
+
+- Hold at FF misses by 0.6 ps on one scan path in run p1 route (commit e959e53). The ECO round that adds
+  its buffer broke the routing and is left out.
+- Clock slew reaches 99.2 ps at TT against 60 ps on 98 register clock pins behind the extrinsic banks'
+  clock gates (run p1 route, commit e959e53).
+- The comparison of the final netlist with the RTL finds 184 registers whose next states differ and 57
+  undecided. The final netlist is proved equal to the synthesized one and passes every gate-level run.
+- The standalone SDCs and the pin check against the database have been run only on a placed database with
+  estimated parasitics. Their figures for the hand-off come from (closing run).
+- A stronger clock tree (BUFx8 to BUFx16f, isolated SRAM chains) was tried on the clock-tree stage only
+  (run p1 stronger tree buffers (trial), commit cd84f15). It keeps 11.7 ps more of the insertion budget.
+- The insertion at TT and FF, the reference arrival of the port budgets at each corner and the hold margin
+  of the abutment at FF are (closing run).
