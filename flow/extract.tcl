@@ -17,6 +17,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF_OUT)
 }
 report_slack $::env(LABEL)
+write_hold_slacks [file rootname $::env(SPEF_OUT)]_hold.txt
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end

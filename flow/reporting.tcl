@@ -20,3 +20,16 @@ proc count_markers {file} {
   }
   return $count
 }
+
+# Hold slack of every register data pin under 50 ps, for comparing one parasitic estimate with
+# the next.
+proc write_hold_slacks {file} {
+  set out [open $file w]
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < 50} {
+      puts $out "[get_full_name $pin] $slack"
+    }
+  }
+  close $out
+}

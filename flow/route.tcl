@@ -44,6 +44,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
 estimate_parasitics -global_routing
 report_slack "repaired at global route"
+write_hold_slacks $reports/hold_global_route.txt
 write_guides $reports/route.guide
 
 # ANTENNAS
