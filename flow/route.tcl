@@ -52,8 +52,9 @@ write_guides $reports/route.guide
 check_antennas -report_file $reports/antenna_global.log
 
 # DETAILED ROUTE
+# A marker report after every iteration shows where the first iterations leave their markers.
 detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
-  -droute_end_iter 40 -verbose 1
+  -droute_end_iter 40 -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $reports/antenna.log
 
 set drc_count [count_markers $reports/drc.rpt]
