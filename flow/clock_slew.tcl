@@ -125,7 +125,9 @@ proc fix_clock_slew {target estimate} {
         incr short
         continue
       }
-      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]
+      if {![replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]]} {
+        utl::error FLW 312 "[$driver getName] cannot take $larger"
+      }
       incr resized
     }
     utl::info FLW 310 "clock slew round $round: $resized drivers resized, $short nets split"

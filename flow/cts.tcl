@@ -102,7 +102,13 @@ for {set round 0} {$round < 40} {incr round} {
   }
   utl::info FLW 304 [format "latest register %s at %.1f ps, removing %s" \
     [get_full_name $latest] $latest_arrival $removed]
-  remove_buffers $removed
+  # remove_buffers strips every buffer of the design when its argument matches nothing, and an
+  # escaped hierarchical name did not match, so it gets the cell itself and the count is checked.
+  set cells_before [llength [$block getInsts]]
+  remove_buffers [get_cells $removed]
+  if {$cells_before - [llength [$block getInsts]] != 1} {
+    utl::error FLW 306 "removing $removed took [expr {$cells_before - [llength [$block getInsts]]}] cells"
+  }
   estimate_parasitics -placement
 }
 utl::info FLW 305 [format "latest register %s at %.1f ps" [get_full_name $latest] $latest_arrival]
