@@ -103,15 +103,32 @@ proc split_clock_net {driver prefix} {
 }
 set clock_splits 0
 
-proc fix_clock_slew {target estimate} {
-  for {set round 0} {$round < 6} {incr round} {
-    set resized 0
-    set short 0
-    foreach entry [worst_clock_slews] {
-      lassign $entry driver slew
-      if {$slew <= $target} {
-        continue
+proc load_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max_rise])}]
+    }
+  }
+  return $slew
+}
+
+# Each net above the target has its driver moved up the ladder until the net meets the target,
+# reading the net again after every step, and is split if the largest size is not enough. After
+# estimate_parasitics, the slews of resized drivers came back at their old sizes, so a net is
+# judged only on a fresh read right after its own change.
+proc clock_slew_pass {target prefix} {
+  set resized 0
+  set split 0
+  foreach entry [worst_clock_slews] {
+    lassign $entry driver slew
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
       }
+    }
+    while {$slew > $target} {
       set master [[$driver getMaster] getName]
       set larger ""
       foreach ladder $::clock_ladders {
@@ -121,24 +138,21 @@ proc fix_clock_slew {target estimate} {
         }
       }
       if {$larger eq ""} {
-        split_clock_net $driver clock_split[string map {- _} $estimate]
-        incr short
-        continue
+        split_clock_net $driver $prefix
+        incr split
+        break
       }
       if {![replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]]} {
         utl::error FLW 312 "[$driver getName] cannot take $larger"
       }
       incr resized
+      set slew [load_slew $net]
     }
-    utl::info FLW 310 "clock slew round $round: $resized drivers resized, $short nets split"
-    if {$resized + $short == 0} {
-      break
-    }
-    # Without a full rebuild of the timing graph, the next round reads the slews of the old sizes.
-    sta::network_changed
-    estimate_parasitics {*}$estimate
   }
+  utl::info FLW 310 "clock slew: $resized steps up the ladder, $split nets split"
+}
 
+proc report_clock_slew {target} {
   set over 0
   set worst 0.0
   foreach entry [worst_clock_slews] {

@@ -117,7 +117,11 @@ report_clock_latency -scenes fast
 
 # CLOCK SLEW
 source [file dirname [info script]]/clock_slew.tcl
-fix_clock_slew $clock_slew_target -placement
+foreach pass {1 2} {
+  clock_slew_pass $clock_slew_target clock_split_place$pass
+  estimate_parasitics -placement
+}
+report_clock_slew $clock_slew_target
 
 # SRAM BRANCH
 # The SRAM clock pins lie near the north edge, far from the clock port, and each loads about 25 fF.

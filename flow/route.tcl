@@ -29,7 +29,9 @@ report_slack "global route"
 # on, so hold is repaired again on global-route parasitics, with the same delay cells.
 source [file dirname [info script]]/clock_slew.tcl
 global_route -start_incremental
-fix_clock_slew $route_slew_target -global_routing
+clock_slew_pass $route_slew_target clock_split_route
+estimate_parasitics -global_routing
+report_clock_slew $route_slew_target
 repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
