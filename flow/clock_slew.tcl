@@ -1,8 +1,8 @@
 # CLOCK SLEW
-# The tree builder sizes leaf buffers for delay and leaves their slew at up to 80 ps at the slow
-# corner, against sign-off's 60 ps at the typical one. Every driver in the clock network whose
-# worst load pin is slower than the target is moved one size up its ladder, and the network is
-# measured again. The estimate in use is the caller's.
+# The tree builder sizes buffers for delay and left clock pins at up to 80 ps at the slow corner
+# on placement parasitics. Drivers of slow nets are moved up their ladder. Splitting every long
+# net with a buffer in series or a clone took the insertion from 336 ps to 386 and 408 ps at the
+# slow corner, so a net is split only where its registers have room in the insertion budget.
 set clock_ladders {
   {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
@@ -53,19 +53,41 @@ proc worst_clock_slews {} {
   return $worst
 }
 
-# A net whose driver is at its largest size is long, not heavy: the half of its loads furthest
-# from the driver gets a buffer of its own at their centre.
-proc split_clock_net {driver prefix} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# Latest arrival at the registers below a clock net, through buffers and clock gates.
+proc latest_below {net} {
+  set latest 0.0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets next]
+    foreach iterm [$next getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        set latest [expr {max($latest, [get_property [get_pins [$iterm getName]] arrival_max_rise])}]
+      }
+    }
+  }
+  return $latest
+}
+
+# A long net whose driver is at its largest size gets a buffer in series for the half of its loads
+# furthest from the driver, placed at their centre, but only where the registers below it stay
+# within the insertion budget after the extra stage.
+proc split_clock_net {driver net budget prefix} {
+  if {[latest_below $net] + $::split_delay > $budget} {
+    return 0
+  }
   set box [$driver getBBox]
   set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set net ""
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
-    }
-  }
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -76,20 +98,19 @@ proc split_clock_net {driver prefix} {
     }
   }
   if {[llength $loads] < 2} {
-    return
+    return 0
   }
   set far [lrange [lsort -real -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
-  set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far] / double($dbu)}]
-  set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far] / double($dbu)}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far])}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far])}]
   incr ::clock_splits
   set name ${prefix}_$::clock_splits
 
-  # The buffer is made in the database, because insert_buffer stops on the parasitics that the
-  # timing rebuild below leaves behind.
+  # The buffer is made in the database, because insert_buffer stopped on the parasitics of an
+  # earlier repair.
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set split_net [odb::dbNet_create $block ${name}_net]
   $split_net setSigType CLOCK
@@ -100,8 +121,10 @@ proc split_clock_net {driver prefix} {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $split_net
+  return 1
 }
 set clock_splits 0
+set split_delay 25.0           ;# ps at the slow corner, one more stage
 
 proc load_slew {net} {
   set slew 0.0
@@ -113,13 +136,13 @@ proc load_slew {net} {
   return $slew
 }
 
-# Each net above the target has its driver moved up the ladder until the net meets the target,
-# reading the net again after every step, and is split if the largest size is not enough. After
-# estimate_parasitics, the slews of resized drivers came back at their old sizes, so a net is
-# judged only on a fresh read right after its own change.
-proc clock_slew_pass {target prefix} {
+# Each net above the target has its driver moved up the ladder until the net meets the target or
+# the driver is at its largest size. The net is read again right after every step, because after
+# estimate_parasitics the slews of resized drivers came back at their old sizes.
+proc clock_slew_pass {target budget prefix} {
   set resized 0
   set split 0
+  set left 0
   foreach entry [worst_clock_slews] {
     lassign $entry driver slew
     set net ""
@@ -138,8 +161,11 @@ proc clock_slew_pass {target prefix} {
         }
       }
       if {$larger eq ""} {
-        split_clock_net $driver $prefix
-        incr split
+        if {[split_clock_net $driver $net $budget $prefix]} {
+          incr split
+        } else {
+          incr left
+        }
         break
       }
       if {![replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]]} {
@@ -149,7 +175,7 @@ proc clock_slew_pass {target prefix} {
       set slew [load_slew $net]
     }
   }
-  utl::info FLW 310 "clock slew: $resized steps up the ladder, $split nets split"
+  utl::info FLW 310 "clock slew: $resized steps up the ladder, $split nets split, $left left above $target ps"
 }
 
 proc report_clock_slew {target} {

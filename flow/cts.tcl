@@ -117,8 +117,9 @@ report_clock_latency -scenes fast
 
 # CLOCK SLEW
 source [file dirname [info script]]/clock_slew.tcl
+set insertion_budget 340       ;# ps at the slow corner, for a split below the latest registers
 foreach pass {1 2} {
-  clock_slew_pass $clock_slew_target clock_split_place$pass
+  clock_slew_pass $clock_slew_target $insertion_budget clock_split_place$pass
   estimate_parasitics -placement
 }
 report_clock_slew $clock_slew_target

@@ -29,7 +29,7 @@ report_slack "global route"
 # on, so hold is repaired again on global-route parasitics, with the same delay cells.
 source [file dirname [info script]]/clock_slew.tcl
 global_route -start_incremental
-clock_slew_pass $route_slew_target clock_split_route
+clock_slew_pass $route_slew_target 345 clock_split_route
 estimate_parasitics -global_routing
 report_clock_slew $route_slew_target
 repair_design

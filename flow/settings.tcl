@@ -55,7 +55,9 @@ set hold_margin 5              ;# ps
 set sram_clock_lead 40         ;# ps, planned early SRAM clock branch at the fast corner
 
 # CLOCK TREE
-# Routed clock nets read up to 99 ps at the typical corner where the placement estimate had
-# stayed under 80 ps at the slow one, so both targets sit well below sign-off's 60 ps.
-set clock_slew_target 45       ;# ps at the slow corner, placement parasitics
-set route_slew_target 50       ;# ps at the slow corner, global-route parasitics
+# Sign-off holds clock pins to 60 ps at the typical corner, where cells switch about a third
+# faster than at the slow one. Routed clock nets read up to 99 ps at TT where the placement
+# estimate of the tree had stayed under 80 ps at SS, so the repair after the tree is checked again
+# on global-route parasitics.
+set clock_slew_target 60       ;# ps at the slow corner, placement parasitics
+set route_slew_target 55       ;# ps at the slow corner, global-route parasitics
