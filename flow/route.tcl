@@ -29,7 +29,9 @@ report_slack "global route"
 # on, so hold is repaired again on global-route parasitics, with the same delay cells.
 source [file dirname [info script]]/clock_slew.tcl
 global_route -start_incremental
-clock_slew_pass $route_slew_target 345 clock_split_route
+# No split here: a net made in the database stopped repair_design with EST-0104 on global-route
+# parasitics, so the budget of 0 ps leaves every net to resizing.
+clock_slew_pass $route_slew_target 0 clock_split_route
 estimate_parasitics -global_routing
 report_clock_slew $route_slew_target
 repair_design

@@ -1,0 +1,84 @@
+Clock slew
+==========
+
+Sign-off holds every clock pin to 60 ps of slew at the typical corner. The first routed block (run p1
+route, commit e959e53) had 98 register clock pins above it, the worst at 99.2 ps::
+
+    tdec:clocks:slew/func/TT   99.2 ps of clock slew against 60 ps at 98 of 12,697 register clock pins
+
+Cause
+-----
+
+The worst pins were the write-mask registers beside the extrinsic banks, which are on the ungated tree,
+so the clock gates were not the cause. On the clock-tree database of the rebuilt netlist we read every
+net of the clock network on placement parasitics. The leaf buffers were BUFx8 with 30 flops over up to
+65 um, at up to 79 ps at the slow corner, and the trunk nets above them ran 75 to 110 um with 10 to 15
+loads, at up to 164 ps::
+
+    clkbuf_3_1_0_clk_regs   BUFx12_ASAP7_75t_SL  148.3 ps  fanout 11  span 75 x 71 um
+    clkbuf_leaf_9_clk_regs  BUFx8_ASAP7_75t_SL    77.5 ps  fanout 30  input slew 76.0 ps
+
+The tree builder sizes for delay and has no slew target. At the worst pins the typical corner reads
+within 2 ps of the slow one, because the wire and not the cell sets the slew.
+
+Attempts
+--------
+
+Each attempt ran the whole clock-tree stage on the same placed database (THREADS=10) and was judged on
+placement parasitics at the slow corner, and for the last two on a session with only the typical
+Liberty loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - insertion at SS (ps)
+     - clock pins above 60 ps
+     - verdict
+   * - tree as built, delay buffers trimmed
+     - 336.2
+     - 152 at SS
+     - the starting point
+   * - every driver up its ladder to 45 ps, long nets split by a buffer in series
+     - 385.8
+     - 0 at SS on the estimate
+     - over the 350 ps budget
+   * - the same, long nets split by a clone of their driver
+     - 408.4
+     - 5 nets above 45 ps at SS
+     - over the budget; the clones load the trunks above them
+   * - drivers up their ladder to 60 ps, no split
+     - 338.6
+     - 51 at TT, worst 76.7
+     - the trunks still feed the leaves at up to 194 ps
+   * - BUFx8 to BUFx16f with a BUFx24 root, then the same
+     - 337.9
+     - trunk nets up to 315 ps at SS
+     - worse trunks
+   * - ``repair_clock_nets -max_wire_length 60`` after the fourth row
+     - 365.6
+     - 28 at TT
+     - over the budget
+   * - drivers up their ladder to 60 ps, long nets split only where the registers below stay under
+       340 ps with one more stage (chosen)
+     - 345.8
+     - 1 at TT (60.9), 56 above 50
+     - in the flow
+
+Setup and hold were repaired after each attempt. The chosen one left +1.9 ps of setup and +0.6 ps of
+hold on placement parasitics after 1,917 hold buffers, against +15.7 and +0.5 ps for the fourth row.
+
+Two tool behaviours shaped the script. After ``replace_cell`` on many clock buffers and a new
+``estimate_parasitics``, the slews read back were those of the old sizes, so each net is read again
+right after its own change. ``sta::network_changed`` cured that but dropped every constraint (worst
+slack INF), and ``insert_buffer`` stopped with EST-0104 after it, so the split buffers are made in the
+database.
+
+Open
+----
+
+- The chosen tree keeps only 4.2 ps of the 350 ps insertion budget on placement parasitics, and the
+  first routed block gained 7.5 ps from placement to routing. Whether the routed block keeps the
+  budget, and its slew at TT, is for the closing run.
+- The global-route stage repeats the repair at 55 ps on global-route parasitics, which no run has
+  exercised yet.
