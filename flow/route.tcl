@@ -8,6 +8,11 @@ set_parasitics
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The flow leaves scan_en free at the functional period. Sign-off times it only in shift mode, at
+# 10 ns, and holds it at 0 in func mode, so its setup paths to the scan and clock-gate enables are
+# not repaired here.
+set_false_path -setup -from [get_ports scan_en]
+
 set reports $::env(REPORTS)/route
 file mkdir $reports
 
@@ -24,20 +29,21 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 report_slack "global route"
 
+# CLOCK SLEW
+# Resizing only: a net made in the database stopped repair_design with EST-0104. Repairs come
+# ahead of the incremental session, which only follows the legalisation.
+source [file dirname [info script]]/clock_slew.tcl
+clock_slew_pass $route_slew_target 0 clock_split_route
+
 # REPAIR AT GLOBAL ROUTE
 # The routed clock tree skews the registers differently from the estimate that hold was repaired
 # on, so hold is repaired again on global-route parasitics, with the same delay cells.
-source [file dirname [info script]]/clock_slew.tcl
-global_route -start_incremental
-# No split here: a net made in the database stopped repair_design with EST-0104 on global-route
-# parasitics, so the budget of 0 ps leaves every net to resizing.
-clock_slew_pass $route_slew_target 0 clock_split_route
-estimate_parasitics -global_routing
-report_clock_slew $route_slew_target
 repair_design
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
 estimate_parasitics -global_routing
+report_clock_slew $route_slew_target
 
 repair_timing -setup -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB*}]
