@@ -30,10 +30,10 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # CLOCK SLEW
-# Resizing only: a net made in the database stopped repair_design with EST-0104. Repairs come
-# ahead of the incremental session, which only follows the legalisation.
+# Reported only. Resizing clock buffers on global-route parasitics, or adding a split net, stopped
+# the next repair_design with EST-0104, so the repair stays with the clock-tree stage.
 source [file dirname [info script]]/clock_slew.tcl
-clock_slew_pass $route_slew_target 0 clock_split_route
+report_clock_slew $route_slew_target
 
 # REPAIR AT GLOBAL ROUTE
 # The routed clock tree skews the registers differently from the estimate that hold was repaired
