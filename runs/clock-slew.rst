@@ -74,11 +74,48 @@ right after its own change. ``sta::network_changed`` cured that but dropped ever
 slack INF), and ``insert_buffer`` stopped with EST-0104 after it, so the split buffers are made in the
 database.
 
+Routed result
+-------------
+
+The global-route stage was meant to repeat the repair at 55 ps on global-route parasitics. Resizing
+clock buffers there, and a split net made in the database, each stopped the next ``repair_design``
+with EST-0104, so that stage now only reports. On global-route parasitics the chosen tree read::
+
+    [INFO FLW-0311] clock slew: worst 118.4 ps at the slow corner, 47 nets above 55 ps
+
+against 59.7 ps on placement parasitics. A separate session on the same clock-tree database gave 66.6
+to 66.8 ps with the clock wire estimate set to any layer from M5 down to M2, and 90.8 ps with 261
+register clock pins above 60 ps on global-route parasitics. The placement estimate is therefore the
+wrong judge of clock slew here. Sign-off on the routed block (run p1 closing, flow of commit 09879de)::
+
+    fail slew/func/TT: 74.973 ps (at most 60), g_inner[0].u_siso/ws_data_pipe[1][24]$_DFF_P_/CLK; 36 of 12697 pins over
+    fail port_skew/func/SS/clk: 0.059581 ns (at most 0.05555), u_loader/g_pack[0].symbol[26]$_DFF_P_/CLK at 0.2019, mean 0.2614; 1 of 207 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed block
+     - worst clock slew at TT
+     - pins above 60 ps
+     - insertion
+     - port register skew at SS
+   * - run p1 route (commit e959e53)
+     - 99.2 ps
+     - 98
+     - 337.5 ps at SS
+     - within the limit
+   * - run p1 closing (flow of commit 09879de)
+     - 75.0 ps
+     - 36
+     - see closing-run
+     - 59.6 ps on one register, limit 55.6
+
 Open
 ----
 
-- The chosen tree keeps only 4.2 ps of the 350 ps insertion budget on placement parasitics, and the
-  first routed block gained 7.5 ps from placement to routing. Whether the routed block keeps the
-  budget, and its slew at TT, is for the closing run.
-- The global-route stage repeats the repair at 55 ps on global-route parasitics, which no run has
-  exercised yet.
+- The repair must judge the tree on parasitics close to the routed ones. Global-route parasitics are
+  the nearest, but the resizing there stopped ``repair_design``. The next attempt should resize on
+  global-route parasitics in a session of its own, after ``repair_design``, or route the clock nets
+  first and repair on their extraction.
+- The split that moved u_loader/g_pack[0].symbol[26] early broke the skew limit on port registers,
+  which the split rule does not look at.

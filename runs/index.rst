@@ -141,3 +141,36 @@ standard cell but taps.
      - 57,837
      - 9,094.1
      - first-routed-block
+   * - p1 clock-tree trials for clock slew (six)
+     - 2354b5f to 6be0c0f
+     - clock tree
+     - +1.9 to +15.7
+     - 0
+     - +0.5 to +0.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock-slew
+   * - p1 closing
+     - 09879de (RTL 0d13d4e)
+     - sign-off run
+     - +75.1
+     - 0
+     - +2.3
+     - 0
+     - 0 (router, sign-off routing, kit deck in 72 of 360 windows, LVS)
+     - 59,516
+     - 9,264.0
+     - closing-run, rtl-comparison, clock-slew, hold-margin-and-eco, detailed-route-time
+   * - p1 closing, ECO trials with a 10 ps margin on a copy
+     - 09879de, and a trial rule for neighbouring nets
+     - ECO
+     - +75.1
+     - 0
+     - +5.2 (own extraction, before the ECO)
+     - n/a
+     - stopped, DRT-1231
+     - n/a
+     - n/a
+     - hold-margin-and-eco

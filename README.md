@@ -8,40 +8,42 @@ is hardened on ASAP7 at 900 MHz with eight SRAM macros.
 
 ![Routed and filled layout: frame buffers west, window and extrinsic SRAMs north, cells coloured by scan chain over the fill, reserved M7 bands in green](doc/final.png)
 
-The block is **not signed off**. The RTL is frozen (runs/rtl-freeze.rst), and the flow reaches a routed,
-filled database and its GDS that pass sign-off's routing, DRC and LVS. The whole sign-off run and the
-project's own scripts have been run on it. Three checks stay open (a 0.6 ps hold miss, clock slew on 98
-register clock pins, and the netlist's comparison with the RTL), each in signoff/pending with its figure
-(see Status).
+The block is **not signed off**. The flow rebuilds it from the RTL to a routed, filled GDS that passes
+sign-off's routing, DRC, LVS and the comparison with the RTL. The closing run of the flow (run p1
+closing, see below) leaves two classes open, clock slew at TT on 36 register clock pins and the clock
+skew of one port register, each in signoff/pending with its figure (see Status).
 
 ## Targets and results
 
-Figures marked "sign-off" come from the whole `signoff run` on run p1 route (flow of commit e959e53).
-Paths through the SRAMs rest on their typical-only timing views, and power and drop on the
-specification's SRAM budgets, so those figures are estimates.
+Figures marked "sign-off" come from the whole `signoff run` of `make signoff` on run p1 closing: the
+build of this machine from synthesis to GDS on 10 threads, with the flow of commit 09879de (RTL of
+commit 0d13d4e). Paths through the SRAMs rest on their typical-only timing views, and power and drop on
+the specification's SRAM budgets, so those figures are estimates.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +151.2 ps in func at SS, +273.0 at TT, +339.0 at FF | sign-off, p1 route, e959e53 |
-| hold | no negative slack at SS and FF, 8 ps uncertainty | +5.3 ps at SS; -0.6 ps at FF on one scan path of 26,624 endpoints (open) | sign-off, p1 route, e959e53 |
-| scan shift | 100 MHz | +7,540 ps setup at SS; hold as in func | sign-off, p1 route, e959e53 |
-| throughput | at most 33,600 cycles a frame at 12 iterations | 32,348 cycles (about 70 Mbps) | sign-off bench `workload`, d589088 |
-| size | about 45,000 placed cells, at most 90,000 | 55,797 synthesized, 57,837 after routing without taps and fill | p1 route, e959e53 |
-| utilization | 53% at the floorplan | 53.4% at the floorplan, 53.1% placed, 54.3% routed | p1 route, e959e53 |
-| outline | about 3:2, long side east-west | 240.0 x 149.6 um (1.60) | p1 route, e959e53 |
-| SLVT share | at most 32% of cells | 13.8% at placement | `scripts/check_slvt.tcl`, p1 route |
-| static drop | 2% per rail (block budget 1%) | 0.54% VDD, 0.51% VSS at 65.2 mW, estimate | sign-off `ir`, p1 route |
-| column pins | east pin at its west partner's offset, layer and width | all 93 pairs match | `scripts/check_floorplan.tcl` on final.odb |
-| M7 reservation | one third of M7 tracks, 8 um bands at 24 um pitch | 33.3% as blockages; the abstract leaves all 10 bands open | `check_floorplan.tcl`, `check_lef_bands.py` |
-| scan | full scan, 8 chains | 12,697 flops in chains of 1,587 and 1,588, all flushed on the final netlist | `scripts/scan_flush.sh` on final.odb |
-| clock insertion | at most 350 ps, SRAM pins included | 337.5 ps at SS, skew 132.0 ps at SS and 88.7 ps at FF | `scripts/check_clock.tcl` on final.odb, own extraction |
-| SRAM clock lead | at least 40 ps at FF | +48.7 to +73.5 ps at FF | `scripts/check_clock.tcl` on final.odb |
-| clock slew | sign-off limit 60 ps | 99.2 ps at TT on 98 of 12,697 register clock pins (open) | sign-off `clocks`, p1 route |
-| routing | clean in DRC and LVS | router 0 markers; sign-off routing, DRC (72 of 360 windows) and LVS find nothing beyond the rules that stock blocks break | sign-off `routing`, `drc`, `lvs`, p1 route |
-| timing models | Liberty at SS, TT and FF within 10 ps of the block | within 0.42 ps on every port at every corner | `scripts/check_models.tcl` on final.odb |
-| bench | every run passes on the RTL and netlists | 8 of 8 runs on the RTL, 16 of 16 gate-level items | sign-off `bench`, `gatesim`, p1 route |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, p1 route |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off `mutants`, p1 route |
+| clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +75.1 ps in func at SS, +243.6 at TT, +316.5 at FF | sign-off, p1 closing |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +16.2 ps at SS, +11.6 at TT, +2.3 at FF | sign-off, p1 closing |
+| scan shift | 100 MHz | +7,497 ps setup at SS; hold as in func | sign-off, p1 closing |
+| throughput | at most 33,600 cycles a frame at 12 iterations | 32,348 cycles (about 70 Mbps) | sign-off bench `workload`, p1 closing |
+| size | about 45,000 placed cells, at most 90,000 | 55,622 synthesized, 59,516 after routing without taps and fill | sign-off, p1 closing |
+| utilization | 53% at the floorplan | 54.8% routed (cells and macros over the core) | sign-off, p1 closing |
+| outline | about 3:2, long side east-west | 240.0 x 149.6 um (1.60), 35,899 um2 against the frozen 35,904 | sign-off, p1 closing |
+| static drop | 2% per rail (block budget 1%) | 0.54% at 65.1 mW, estimate | sign-off `ir`, p1 closing |
+| column pins | east pin at its west partner's offset, layer and width | all 93 pairs match in the abstract and the database | `scripts/check_pins_lef.py`, p1 closing |
+| M7 reservation | one third of M7 tracks, 8 um bands at 24 um pitch | the abstract leaves all 10 bands open | `scripts/check_lef_bands.py`, p1 closing |
+| clock slew | sign-off limit 60 ps at TT | 75.0 ps on 36 of 12,697 register clock pins (open) | sign-off `clocks`, p1 closing |
+| port register skew | within 5% of the period of the mean arrival | 59.6 ps on 1 of 207 port registers, limit 55.6 (open) | sign-off `clocks`, p1 closing |
+| routing | clean in DRC and LVS | router 0 markers; sign-off routing, DRC (72 of 360 windows) and LVS pass | sign-off, p1 closing |
+| RTL comparison | the final netlist equals the RTL | 6 of 6 items, every register proved | sign-off `rtl`, p1 closing |
+| timing models | Liberty at SS, TT and FF within 10 ps of the block | within 0.30 ps on every port at every corner | `scripts/check_models.tcl`, p1 closing |
+| standalone SDC | the hand-off SDCs stand alone | 6 files load without warnings, port slacks within 0.002 ps of the block's | `scripts/check_sdc_views.py`, p1 closing |
+| bench | every run passes on the RTL and netlists | 11 of 11 bench items, 16 of 16 gate-level items | sign-off `bench`, `gatesim`, p1 closing |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, p1 closing |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off `mutants`, p1 closing |
+
+The project's own scripts on the same database (scan flush, four-state run, clock insertion and SRAM
+lead, SLVT share, floorplan, drop budget) are in runs/closing-run.rst with their results.
 
 At P = 2 the decoder would take 17,253 cycles a frame (1.88 times P = 1), and a full row would then be
 bound by the inbound bus to one frame per 20,160 cycles a copy, about 112 Mbps each. P = 2 was built and
@@ -89,24 +91,33 @@ rebuilds the block from a clean checkout to GDS, writes and checks the hand-off 
 `signoff run signoff/tdec.toml` in both modes at SS, TT and FF, and then the project's own scripts
 (`scripts/signoff_own.sh`): scan flush of every chain on the final netlist, the four-state reset run,
 clock insertion and SRAM lead on the routed database, SLVT share, floorplan and pins, and the static
-drop against the block's 1% budget. It takes about four hours on 8 threads, most of it in detailed
-routing, so it stays out of CI. The block has one level, so there is no flat timing across levels to
-run.
+drop against the block's 1% budget. Its stage times in run p1 closing add up to about two and a half hours on
+10 threads in run p1 closing (route stage 77 min, detailed routing 60 min at 29.6 GB), so it stays out
+of CI. The block has one level, so there is no flat timing across levels to run.
 
 ## Status
 
-Closed: specification, reference model, full RTL (frozen at d589088, runs/rtl-freeze.rst), testbench,
-coverage and mutants, constraints by mode, the flow to a routed and filled GDS, the hand-off views and
-their checks, and the project's own scripts on the routed block.
+Closed: specification, reference model, full RTL (runs/rtl-freeze.rst, with the one later change in
+runs/rtl-comparison.rst), testbench, coverage and mutants, constraints by mode, the flow to a routed
+and filled GDS, the hand-off views with standalone SDC and their checks, integration notes
+(doc/integration.rst), and the project's own scripts on the routed block.
+
+Fixed in run p1 closing, against the first routed block:
+
+- The comparison with the RTL passes. Synthesis had joined pairs of path-metric words and named their
+  flops after the joined word, and two interleaver registers held constant bits (runs/rtl-comparison.rst).
+- Hold passes at every corner (+2.3 ps at FF), with a 15 ps margin at global route measured against
+  extraction (runs/hold-margin-and-eco.rst).
+- Detailed routing took 60 min against 2 h 34 min, with metal 2 kept at half its tracks in global
+  routing (runs/detailed-route-time.rst).
 
 Open, each with its figure in signoff/pending:
 
-- Hold at FF misses by 0.6 ps on one scan path. The ECO stage that would add its buffer broke the
-  routing in its incremental route (runs/first-routed-block.rst) and now only reports.
-- Clock slew reaches 99.2 ps at TT against 60 ps on 98 register clock pins behind the extrinsic banks'
-  clock gates.
-- The comparison of the final netlist with the RTL finds 184 registers whose next states differ and 57
-  undecided, while the final netlist is proved equal to the synthesized one and passes every
-  gate-level bench run.
-- A stronger clock tree (BUFx8 to BUFx16f, isolated SRAM chains) was tried on the clock-tree stage
-  only; it keeps 11.7 ps more of the insertion budget.
+- Clock slew reaches 75.0 ps at TT against 60 ps on 36 register clock pins (98 pins at 99.2 ps before).
+  The clock-tree stage repairs to 60 ps at SS on placement parasitics, and global-route parasitics read
+  the same nets at up to 118 ps (runs/clock-slew.rst).
+- One port register is clocked 59.6 ps before the mean register arrival at SS, against 55.6 ps. It is
+  new with the slew repair.
+- The ECO stage on the routed database found nothing to repair in run p1 closing. Two trials with real
+  work on a copy (6 hold buffers) stopped in the router with DRT-1231 on the same pin of an untouched
+  net, so a working incremental route is not shown yet (runs/hold-margin-and-eco.rst).

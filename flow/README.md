@@ -16,12 +16,12 @@ database) changes. All sizes, margins and layer choices are in `flow/settings.tc
 | `make check-floorplan` | our floorplan and scan check on `placed.odb` | pass or fail | 10 s |
 | `make check-floorplan-fault` | the same check on a copy with `ib_e[0]` moved by one track, which must fail | pass or fail | 20 s |
 | `make early` | `signoff run --early` on `placed.odb` | `build/signoff/tdec.early` | 2 min |
-| `make cts` | clock tree, SRAM clock chains, scan order, repair | `cts.odb` | 6 min |
-| `make route` | pin access, global route, repair, detailed route | `route.odb`, `reports/route/` | |
-| `make eco` | repair on extracted parasitics and routing of what changed | `eco.odb`, `reports/eco/` | |
-| `make final` | fill, final checks, netlist, DEF and GDS | `final.odb`, `final.v`, `final.gds` | |
-| `make views` | abstract, Liberty at SS, TT and FF, SPEF, netlists, pin order, SDC | `views/` | |
-| `make check-views` | the abstract's M7 bands and the models against the block | pass or fail | |
+| `make cts` | clock tree, clock slew repair, SRAM clock chains, scan order, repair | `cts.odb` | 5.5 min |
+| `make route` | pin access, global route, repair, detailed route | `route.odb`, `reports/route/` | 77 min on 10 threads |
+| `make eco` | extraction, repair on extracted parasitics and routing of what changed, extraction | `eco.odb`, `reports/eco/` | 4.5 min with nothing to repair |
+| `make final` | fill, final checks, netlist, DEF and GDS | `final.odb`, `final.v`, `final.gds` | 3 min |
+| `make views` | abstract, Liberty at SS, TT and FF, SPEF, netlists, pin order, standalone SDC per mode and corner | `views/` | 10 min |
+| `make check-views` | the abstract's M7 bands, east/west pins, standalone SDC, and the models against the block | pass or fail | |
 
 `SUBBLOCKS` (1 or 2) picks the top's parameter, `THREADS` (default 8) is passed to every tool, and
 `TAG` gives a trial its own build folder (for example `make place TAG=-stock ABC_AREA=0`). Times
@@ -32,7 +32,9 @@ were taken on 8 threads.
 Synthesis maps at the slow corner (`CORNER = WC`) with LVT first and SLVT allowed, keeps the
 module hierarchy down to the clock-gate wrappers, and reads the RTL through slang. `DFFHQx4` joins
 the platform's don't-use list on make's command line, because the platform overwrites the variable
-and that flop has no scan twin. We compared three mappings on the same RTL at P = 1:
+and that flop has no scan twin. `flow/synth_canonicalize.tcl` maps the memories that the front end
+makes of unpacked arrays right after reading, because `memory_share` would otherwise join two words
+into one and name their flops after the joined word, which the comparison with the RTL cannot follow. We compared three mappings on the same RTL at P = 1:
 
 | mapping | synthesized cells | cell area (um2) | placed cells | placed WNS at SS (ps) |
 | --- | --- | --- | --- | --- |
@@ -148,7 +150,10 @@ At P = 2 the drop estimate sits at the 1% that the grid is sized for.
 `flow/cts.tcl` takes the SRAM clock pins off the clock net and builds the tree for the registers
 and the 85 clock gates with SLVT buffers, clusters of 30 and clock wires estimated on M5. It then
 removes the balancing delay buffers on the path to the latest register while that register lies
-beyond 330 ps at SS.
+beyond 330 ps at SS. `flow/clock_slew.tcl` then moves every clock driver whose slowest load is
+above 60 ps at SS up its size ladder, and splits a long net whose driver is already at its largest
+size, but only where the registers below it stay under 340 ps with the extra stage
+(runs/clock-slew.rst).
 
 Each SRAM then gets a chain of its own: a buffer beside the tree buffer that gives the earliest
 estimated arrival at its pins (arrival plus 0.33 ps per um), repeaters every 80 um, and a last
@@ -161,25 +166,30 @@ captures. Setup and hold repair follow, with the kit's delay cells (`HB*`) allow
 
 ## Routing and ECO
 
-`flow/route.tcl` runs pin access and global routing on M2 to M7 with the bands as blockages, repairs
-design rules, setup and hold on global-route parasitics, routes the changed nets again, and runs
-detailed routing. `flow/eco.tcl` extracts the routed database with the kit's rules and, if any
-slack is negative, repairs on those parasitics, removes the wires of every net whose pins were
-added, resized or moved, and routes them again. `flow/finish.tcl` places plain fillers of each
+`flow/route.tcl` runs pin access and global routing on M2 to M7 with the bands as blockages and
+metal 2 at half its tracks, repairs design rules, setup and hold (15 ps margin) on global-route
+parasitics, routes the changed nets again, and runs detailed routing. `make eco` extracts the routed
+database in a session of its own (`flow/extract.tcl`), because extraction drops the router's patch
+wires, and `flow/eco.tcl` repairs hold below 5 ps on those parasitics with every routed cell locked,
+removes the wires of the nets on new cells, and routes them again.
+The result is extracted once more for its report. `flow/finish.tcl` places plain fillers of each
 Vt, and `make final` streams the GDS with KLayout.
 
 ## Hand-off views
 
 `flow/views.tcl` writes the views from `final.odb`: the SPEF from the kit's extraction rules, a
 netlist without physical cells for timing and one with every cell and the supply pins for LVS, the
-pin order, the SDC, and the abstract. The abstract obstructs M7 only between the reserved bands,
+pin order, the abstract, and for each mode and corner an SDC that stands alone, with the port budgets
+written as plain numbers counted from the `clk` port. The abstract obstructs M7 only between the reserved bands,
 so the top can route through the bands over every copy. Each Liberty model is written in a session
 of its own with only its corner's Liberty loaded, from `constraints/views.sdc`, which has no driving
 cell or load because the model keeps both in every arc. `write_timing_model` keeps only the late
 clock-to-output, so each corner also gets `tdec_CORNER_early.lib` with the early clock-to-output for
 min analysis.
 
-`scripts/check_lef_bands.py` fails on any M7 shape inside a band, and `scripts/check_models.tcl`
-times the block and a wrapper around each model at SS, TT and FF and fails on any port whose setup,
-hold or clock-to-output differs by more than 10 ps. `make check-views-fault` runs both on a copy
-with one fault each, which they must reject.
+`scripts/check_lef_bands.py` fails on any M7 shape inside a band, `scripts/check_pins_lef.py` on an
+east pin away from its west partner in the abstract or the database, `scripts/check_sdc_views.py` on
+a standalone SDC that sources a file, names a missing object or times a port differently from the
+block's own constraints, and `scripts/check_models.tcl` on any port whose setup, hold or
+clock-to-output in a model differs from the block's by more than 10 ps at SS, TT or FF.
+`make check-views-fault` runs each on a copy with a planted fault, which it must reject.
