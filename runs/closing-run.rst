@@ -50,7 +50,12 @@ SIGNOFF FAIL, 26 checks passed and three failed::
 The slack check failed only on the two hold rows of the pending list, which hold no longer needs: the
 rows are removed. The clock slew rows carry the new figures, and the port register skew is listed as
 a new row. The record check compares with the figures of the first routed block, which had 76 ps
-more setup slack. We reran the sign-off with ``--record`` on the new pending list.
+more setup slack. We reran the sign-off with ``--record`` on the new pending list, on the same
+database::
+
+    OPEN  clocks       7 of 10 items passed
+    SIGNOFF OPEN tdec (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    N/A   record       13 figures were written to runs/signoff.csv, not compared
 
 .. list-table::
    :header-rows: 1

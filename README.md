@@ -10,12 +10,14 @@ is hardened on ASAP7 at 900 MHz with eight SRAM macros.
 
 The block is **not signed off**. The flow rebuilds it from the RTL to a routed, filled GDS that passes
 sign-off's routing, DRC, LVS and the comparison with the RTL. The closing run of the flow (run p1
-closing, see below) leaves two classes open, clock slew at TT on 36 register clock pins and the clock
-skew of one port register, each in signoff/pending with its figure (see Status).
+closing, see below) ends in SIGNOFF OPEN: 27 checks pass, and only the clocks check is open, with
+clock slew at TT on 36 register clock pins and the clock skew of one port register, each in
+signoff/pending with its figure (see Status).
 
 ## Targets and results
 
-Figures marked "sign-off" come from the whole `signoff run` of `make signoff` on run p1 closing: the
+Figures marked "sign-off" come from the whole `signoff run` on run p1 closing (recorded in
+runs/signoff.csv): the
 build of this machine from synthesis to GDS on 10 threads, with the flow of commit 09879de (RTL of
 commit 0d13d4e). Paths through the SRAMs rest on their typical-only timing views, and power and drop on
 the specification's SRAM budgets, so those figures are estimates.
