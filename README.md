@@ -17,8 +17,7 @@ signoff/pending with its figure (see Status).
 ## Targets and results
 
 Figures marked "sign-off" come from the whole `signoff run` on run p1 closing (recorded in
-runs/signoff.csv): the
-build of this machine from synthesis to GDS on 10 threads, with the flow of commit 09879de (RTL of
+runs/signoff.csv): the build of this machine from synthesis to GDS on 10 threads, with the flow of commit 09879de (RTL of
 commit 0d13d4e). Paths through the SRAMs rest on their typical-only timing views, and power and drop on
 the specification's SRAM budgets, so those figures are estimates.
 
@@ -93,9 +92,8 @@ rebuilds the block from a clean checkout to GDS, writes and checks the hand-off 
 `signoff run signoff/tdec.toml` in both modes at SS, TT and FF, and then the project's own scripts
 (`scripts/signoff_own.sh`): scan flush of every chain on the final netlist, the four-state reset run,
 clock insertion and SRAM lead on the routed database, SLVT share, floorplan and pins, and the static
-drop against the block's 1% budget. Its stage times in run p1 closing add up to about two and a half hours on
-10 threads in run p1 closing (route stage 77 min, detailed routing 60 min at 29.6 GB), so it stays out
-of CI. The block has one level, so there is no flat timing across levels to run.
+drop against the block's 1% budget. Its stage times in run p1 closing add up to about two and a half
+hours on 10 threads (route stage 77 min, detailed routing 60 min at 29.6 GB), so it stays out of CI. The block has one level, so there is no flat timing across levels to run.
 
 ## Status
 
