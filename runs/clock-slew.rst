@@ -74,6 +74,22 @@ right after its own change. ``sta::network_changed`` cured that but dropped ever
 slack INF), and ``insert_buffer`` stopped with EST-0104 after it, so the split buffers are made in the
 database.
 
+Runs that stopped
+-----------------
+
+Four runs of this work stopped before a result and were replaced:
+
+- The first clock-tree stage of the new netlist (flow of commit 940a8a7) removed all 2,834 buffers of
+  the tree. The delay-buffer trim passed ``remove_buffers`` the escaped name of a buffer in a gated
+  branch, which matched nothing, and the command then strips every buffer. The latest register read
+  19,017 ps. The trim now passes the cell and stops if more than one cell goes (commit 2354b5f).
+- The clock-tree stage of commit bd0dc87 rebuilt the timing graph between repair rounds with
+  ``sta::network_changed``, which dropped every constraint (worst slack INF, no hold repair). Its route
+  was stopped at global routing.
+- Three route stages (flow of commits 6be0c0f, b0c67dd and f1a7a90, on the clock tree of 6be0c0f) stopped in ``repair_design`` with EST-0104 after the clock slew repair had resized or
+  split clock nets on global-route parasitics, the last two without any split. The route stage now only reports clock
+  slew (commit 09879de).
+
 Routed result
 -------------
 

@@ -141,6 +141,50 @@ standard cell but taps.
      - 57,837
      - 9,094.1
      - first-routed-block
+   * - p1 RTL comparison probes (synthesis only)
+     - 0d13d4e and the commit before it
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 55,561 and 55,630
+     - n/a
+     - rtl-comparison
+   * - p1 clock tree, all tree buffers removed (stopped)
+     - 940a8a7
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock-slew
+   * - p1 clock tree, constraints dropped (stopped)
+     - bd0dc87
+     - clock tree
+     - INF
+     - n/a
+     - INF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock-slew
+   * - p1 route, EST-0104 in repair_design (three, stopped)
+     - 6be0c0f, b0c67dd, f1a7a90
+     - global route
+     - -109.3 and -58.5 before repair
+     - n/a
+     - -21.4 before repair
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - clock-slew
    * - p1 clock-tree trials for clock slew (six)
      - 2354b5f to 6be0c0f
      - clock tree
