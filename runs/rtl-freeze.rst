@@ -34,3 +34,13 @@ from ``scan_en`` to the clock-gate test enables, which sign-off times in shift m
 
 Later RTL changes need a reason from a report, a review or a failing test, and coverage (90% of lines
 and branches over all runs) stays in the landing checks from here on.
+
+Change after the freeze
+-----------------------
+
+Commit 0d13d4e changed ``rtl/tdec_qpp_addr.sv`` once, with the failing sign-off ``rtl`` check as its
+reason: the two low bits of the interleaver increments never change after the first step, synthesis
+removed their registers, and the comparison then found the quotient registers without partners. The
+bits are now wired. The synthesized netlist lost 8 flops that had already been constants, and the
+cell count went from 55,797 to 55,630 together with the synthesis change of the same commit
+(runs/rtl-comparison.rst). The bench, coverage and mutant results did not change.
