@@ -41,6 +41,6 @@ Change after the freeze
 Commit 0d13d4e changed ``rtl/tdec_qpp_addr.sv`` once, with the failing sign-off ``rtl`` check as its
 reason: the two low bits of the interleaver increments never change after the first step, synthesis
 removed their registers, and the comparison then found the quotient registers without partners. The
-bits are now wired. The synthesized netlist lost 8 flops that had already been constants, and the
-cell count went from 55,797 to 55,630 together with the synthesis change of the same commit
-(runs/rtl-comparison.rst). The bench, coverage and mutant results did not change.
+bits are now wired. With the synthesis change of the same commit the synthesized cell count went
+from 55,797 to 55,630 (runs/rtl-comparison.rst). The bench passed with the same 32,348 cycles a frame,
+coverage stayed at 100%, and the mutant scores at 28 of 30 and 16 of 20.
