@@ -32,8 +32,8 @@ route: $(BUILD)/route.odb
 # database in memory.
 ECO_REPORTS := $(BUILD)/reports/eco
 
-$(BUILD)/eco.hash: $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/reporting.tcl $(KIT) \
-    constraints/flow.sdc FORCE
+$(BUILD)/eco.hash: $(BUILD)/route.odb flow/eco.tcl flow/eco_rounds.sh flow/extract.tcl flow/reporting.tcl \
+    flow/clock_slew.tcl $(KIT) constraints/flow.sdc FORCE
 	$(hash)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
@@ -41,7 +41,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call stage,extract_route,STAGE_IN=$(BUILD)/route.odb SPEF_OUT=$(ECO_REPORTS)/route.spef LABEL=routed \
 	  $(OPENROAD) flow/extract.tcl)
 	$(call stage,eco,STAGE_IN=$(BUILD)/route.odb SPEF_IN=$(ECO_REPORTS)/route.spef STAGE_OUT=$@ \
-	  REPORTS=$(BUILD)/reports $(OPENROAD) flow/eco.tcl)
+	  ECO_LOG=$(BUILD)/logs/eco.log ECO_PINS=$(ECO_REPORTS)/no_access_pins.txt REPORTS=$(BUILD)/reports \
+	  bash flow/eco_rounds.sh $(OPENROAD) flow/eco.tcl)
 	$(call stage,extract_eco,STAGE_IN=$@ SPEF_OUT=$(ECO_REPORTS)/eco.spef LABEL="after eco" \
 	  $(OPENROAD) flow/extract.tcl)
 	@grep -h "FLW-04" $(BUILD)/logs/extract_route.log $(BUILD)/logs/eco.log $(BUILD)/logs/extract_eco.log

@@ -18,7 +18,7 @@ database) changes. All sizes, margins and layer choices are in `flow/settings.tc
 | `make early` | `signoff run --early` on `placed.odb` | `build/signoff/tdec.early` | 2 min |
 | `make cts` | clock tree, clock slew repair, SRAM clock chains, scan order, repair | `cts.odb` | 5.5 min |
 | `make route` | pin access, global route, repair, detailed route | `route.odb`, `reports/route/` | 77 min on 10 threads |
-| `make eco` | extraction, repair on extracted parasitics and routing of what changed, extraction | `eco.odb`, `reports/eco/` | 4.5 min with nothing to repair |
+| `make eco` | extraction, clock slew, port register skew and hold repair on extracted parasitics, routing of what changed, extraction | `eco.odb`, `reports/eco/` | 4.5 min with nothing to repair |
 | `make final` | fill, final checks, netlist, DEF and GDS | `final.odb`, `final.v`, `final.gds` | 3 min |
 | `make views` | abstract, Liberty at SS, TT and FF, SPEF, netlists, pin order, standalone SDC per mode and corner | `views/` | 10 min |
 | `make check-views` | the abstract's M7 bands, east/west pins, standalone SDC, and the models against the block | pass or fail | |
@@ -170,9 +170,15 @@ captures. Setup and hold repair follow, with the kit's delay cells (`HB*`) allow
 metal 2 at half its tracks, repairs design rules, setup and hold (15 ps margin) on global-route
 parasitics, routes the changed nets again, and runs detailed routing. `make eco` extracts the routed
 database in a session of its own (`flow/extract.tcl`), because extraction drops the router's patch
-wires, and `flow/eco.tcl` repairs hold below 5 ps on those parasitics with every routed cell locked,
-removes the wires of the nets on new cells, and routes them again.
-The result is extracted once more for its report. `flow/finish.tcl` places plain fillers of each
+wires. On those parasitics `flow/eco.tcl` splits every leaf clock net whose register clock pins read
+above 55 ps at SS (the far half of the pins behind a new buffer; the global router leaves leaf clock
+nets on M2 and M3, where the placement estimate misjudges them by up to 19 ps), puts a buffer ahead of
+each port register clocked more than 40 ps before the mean register arrival, and repairs hold below
+5 ps, with 10 ps more at the registers on new clock nets, which have no parasitics yet. New cells are
+legalised with a free site on either side and every routed cell locked, and only the nets on new cells
+are routed again. When the router stops on a pin without access points (DRT-1231), `flow/eco_rounds.sh`
+runs the session again from the routed database with that pin's net routed again too, at most three
+times. The result is extracted once more for its report. `flow/finish.tcl` places plain fillers of each
 Vt, and `make final` streams the GDS with KLayout.
 
 ## Hand-off views
