@@ -9,7 +9,7 @@ file mkdir $reports
 # or propagated latency mixes corners when both are loaded. This session starts them and judges.
 if {![info exists ::env(CLOCK_CORNER)]} {
   set failed 0
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     set ::env(CLOCK_CORNER) $corner
     set log $reports/$corner.log
     file delete $reports/$corner.txt
@@ -23,7 +23,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
 
   set summary [dict create]
   set srams [dict create]
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     if {![file exists $reports/$corner.txt] || [file size $reports/$corner.txt] == 0} {
       puts "check_clock: FAIL, no results for the $corner corner"
       exit 1
@@ -41,7 +41,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
   puts ""
   puts "Insertion at every sink, and register skew and mean arrival"
   puts [format "%-6s %6s %10s %10s %10s %10s  %s" corner sinks "min (ps)" "max (ps)" "skew (ps)" "mean (ps)" "latest sink"]
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     lassign [dict get $summary $corner] sinks unclocked earliest latest skew mean worst_sink
     puts [format "%-6s %6d %10.1f %10.1f %10.1f %10.1f  %s" \
       $corner $sinks $earliest $latest $skew $mean $worst_sink]
@@ -84,7 +84,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
 
 # ONE CORNER
 set corner $::env(CLOCK_CORNER)
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 source $platform_dir/liberty_suppressions.tcl
 foreach tag $vt_tags {
   foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${tag}VT_${process}_nldm_2*.lib*]] {
