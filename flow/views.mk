@@ -49,6 +49,11 @@ check-views: $(VIEW_LIBS) $(VIEW_SDCS)
 	openroad -python -no_init -exit scripts/check_pins_lef.py $(VIEWS_DIR)/tdec.lef $(BUILD)/final.odb
 	THREADS=$(THREADS) python3 scripts/check_sdc_views.py $(VIEWS_DIR)
 	VIEWS=$(VIEWS_DIR) THREADS=$(THREADS) $(OPENROAD) scripts/check_models.tcl
+	for corner in SS FF; do \
+	  VIEWS=$(VIEWS_DIR) CORNER=$$corner sta -no_init -exit scripts/abutment_hold.tcl \
+	    > $(VIEWS_DIR)/abutment_$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/abutment_$$corner.log; exit 1; }; \
+	  grep "abutment_hold: $$corner" $(VIEWS_DIR)/abutment_$$corner.log; \
+	done
 
 # Every check must reject a copy of its input with one deliberate fault.
 check-views-fault: $(VIEW_LIBS) $(VIEW_SDCS)
@@ -56,3 +61,4 @@ check-views-fault: $(VIEW_LIBS) $(VIEW_SDCS)
 	bash tests/views/pin_fault.sh $(VIEWS_DIR) $(BUILD)/final.odb
 	THREADS=$(THREADS) bash tests/views/sdc_fault.sh $(VIEWS_DIR)
 	THREADS=$(THREADS) bash tests/views/model_fault.sh $(VIEWS_DIR)
+	bash tests/views/abutment_fault.sh $(VIEWS_DIR)
