@@ -126,6 +126,42 @@ wrong judge of clock slew here. Sign-off on the routed block (run p1 closing, fl
      - see closing-run
      - 59.6 ps on one register, limit 55.6
 
+Cause on the routed block
+-------------------------
+
+The routed database of run p1 closing shows where the slew comes from. At the worst register pins the
+driver's own output slew is 10 to 30 ps, and the wire takes it to 64 to 75 ps at TT::
+
+    75.0 ps  driver BUFx16f, output 10.6 ps, 30 registers in 13 x 24 um   clknet_leaf_30 (g_inner[0].siso_clk)
+    65.0 ps  driver BUFx12,  output 26.1 ps, 30 registers in 62 x 15 um   clknet_leaf_6 (g_outer[1].siso_clk)
+    64.0 ps  driver BUFx8,   output 27.8 ps, 30 registers in 25 x 6 um    clknet_leaf_28 (clk_regs)
+
+The leaf nets run on M2 and M3: clknet_leaf_30 has 24.7 um of M2, 35.3 um of M3 and 103 vias, and
+nothing above M3. The flow asks the global router for M4 to M7 on clock nets, but the router keeps only
+the nets that drive no register to that range; a leaf net is routed like a signal, on the most
+resistive layers, with a via stack at every clock pin. The trunk nets above the leaves do run on M4
+and up.
+
+The clock-tree stage could not see this. On the same routed database, the placement estimate gives
+every leaf net the signal wire model whatever layer is set for clock wires (57.7 ps on clknet_leaf_30
+with the kit's clock model and with M5, M3 or M2), while extraction reads 75.0 ps. Over the 338 leaf
+nets the estimate is low by 1.9 ps on average and by up to 19.2 ps on single nets, which depends on
+the route of each net. A target at the clock-tree stage with that much margin would split most leaf
+nets, and the fourth attempt above already shows what a general split costs in insertion. One more
+attempt at the clock-tree stage, clusters of 20 registers within 40 um in place of 30 within 60 um,
+gave 356.5 ps of insertion at SS on placement parasitics against the 350 ps limit (THREADS=6, flow of
+commit 5dbb4b8 with that change), and was not taken further.
+
+Repair on extracted parasitics
+------------------------------
+
+The slew is therefore judged where it is known: the ECO stage reads the extracted parasitics of the
+routed block and splits every leaf net whose register clock pins read above 55 ps at the slow corner
+(5 ps under the sign-off limit; these wire-bound nets read within 2 ps of TT). The half of the
+register clock pins furthest from the driver moves behind a BUFx16f at their centre, unless the
+registers of that net would then pass 345 ps at the slow corner. Registers on port paths stay on
+their nets.
+
 Open
 ----
 

@@ -58,3 +58,36 @@ database unchanged::
 
     [INFO RSZ-0033] No hold violations found.
     [INFO FLW-0410] eco: 0 cells added or resized with a hold margin of 5 ps
+
+Clock repair in the ECO stage and the stop on DRT-1231
+------------------------------------------------------
+
+The ECO stage now also repairs clock slew and port register skew on the extracted parasitics
+(runs/clock-slew.rst). A trial of that stage on a copy of the routed database of run p1 closing
+(flow of commit c3be562 before the fresh-session rerun, THREADS=10) read 18 leaf clock nets above
+55 ps at SS and split all 18, put a buffer ahead of the clock pins of 5 port registers on 3 nets, and
+added 24 hold buffers::
+
+    [INFO FLW-0415] eco: 18 leaf clock nets above 55.0 ps, 18 split
+    [INFO FLW-0417] eco: 207 port registers, mean clock arrival 261.5 ps, 3 buffers ahead of early ones
+    [INFO FLW-0401] repaired: worst max slack 70.2 ps, tns 0.0 ps at the slow corner
+    [INFO FLW-0401] repaired: worst min slack 5.0 ps, tns 0.0 ps at the fast corner
+    [INFO FLW-0410] eco: 45 cells added or resized with a hold margin of 5 ps
+    [INFO FLW-0411] eco: 90 nets to route again
+
+Two of the split nets fed registers at 318.2 and 318.0 ps, which a budget of 340 ps for one more
+stage refused; the budget is now 345 ps against the 350 ps limit. The router stopped 5.4 minutes
+into its first iteration, on the same pin as both trials above::
+
+    [ERROR DRT-1231] Pin u_boundary/g_outer\[0\].g_window\[6\].value\[1\]$_DFF_P_/SE does not have access point
+
+The pin's net (net4758, a scan-enable branch of 55 pins) kept its wires, and no new cell stood within
+3 um of the register, so the new cells are not the cause. We have not found why this pin has no
+access point in a new session when the full route had one. The trial then removed that net's wires
+and ran ``detailed_route`` again in the same session. That run started with 405 markers already
+counted, ended its first iteration with 1,579 (M1 metal spacing 532, M2 metal spacing 493, M2 shorts
+176) and reached 1,265 at 90% of its second, 45 minutes after the session started; it was stopped to
+free memory for the closing run. We read the carried-over markers as state that the stopped router left behind, so the
+stage now ends its session with exit status 3 and the pin listed, and ``flow/eco_rounds.sh`` starts a
+new session from the routed database that removes the wires of the listed pins' nets along with the
+others. That form has not been run on its own before the closing run.

@@ -59,15 +59,15 @@ coverage and mutants, the four-state reset simulation, the flow from synthesis t
 floorplan and scan check, the SLVT share, the scan flush of every chain, each of the project's own checks
 on a deliberately bad input, and `signoff run --early` on the placed database. It ends with
 `N passed, N failed`. CI runs `.ci/run`, which installs what the checks need and calls it. A dry run of
-`.ci/run` on a clean clone of commit 435cb40 with an empty HOME and 4 threads passed 13 of 13 checks in
-about 20 minutes.
+`.ci/run` on a clean clone of commit bf20f9f with an empty HOME and 4 threads passed 13 of 13 checks in
+21 minutes.
 
 ## Tools
 
 - `signoff`, the installed sign-off command, is the project's sign-off. The project does not copy, wrap or
   test its checks.
-- OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, default /opt/orfs/flow), OpenROAD, Yosys with
-  the slang front end, and KLayout.
+- OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, default /opt/orfs/flow), OpenROAD and its
+  OpenSTA (`sta`), Yosys with the slang front end, and KLayout.
 - Verilator 5 and Icarus Verilog 13.
 - Python 3.11 with numpy (`model/requirements.txt`).
 
