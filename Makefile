@@ -143,12 +143,18 @@ test:
 include flow/backend.mk
 include flow/views.mk
 
+# The view checks and the sign-off run read the same final database and nothing that the other
+# writes, so they run side by side, the view checks on 4 threads.
 .PHONY: signoff
 signoff:
-	$(MAKE) final THREADS=$(THREADS)
+	$(MAKE) final views THREADS=$(THREADS)
 	status=0; \
-	  $(MAKE) check-views check-views-fault THREADS=$(THREADS) || status=1; \
+	  { $(MAKE) check-views check-views-fault THREADS=4 > $(BUILD)/logs/check_views.log 2>&1; \
+	    echo $$? > $(BUILD)/logs/check_views.status; } & \
 	  signoff run signoff/tdec.toml -j $(THREADS) || status=1; \
+	  wait; \
+	  cat $(BUILD)/logs/check_views.log; \
+	  [ "$$(cat $(BUILD)/logs/check_views.status)" = 0 ] || { echo "view checks failed"; status=1; }; \
 	  THREADS=$(THREADS) bash scripts/signoff_own.sh $(BUILD)/final.odb build/signoff/tdec/report.json \
 	    $(BUILD)/scan.odb || status=1; \
 	  exit $$status

@@ -26,6 +26,7 @@ set eco_port_skew_target 40.0  ;# ps before the mean register clock arrival; sig
 set eco_insertion_budget 345.0 ;# ps at the slow corner with one more stage; the limit is 350 ps
 set eco_wire_margin 10.0       ;# ps of hold margin at registers moved to a new clock net
 set eco_padding 1              ;# sites kept free either side of a new cell
+set eco_reroute_margin 5.0     ;# ps of hold margin for the change of a full detailed route
 
 # EXTRACTED PARASITICS
 foreach corner {slow fast} {
@@ -172,7 +173,8 @@ if {[llength $moved_clock_pins]} {
   set_clock_uncertainty -hold [expr {$uncertainty + $eco_wire_margin}] $moved_clock_pins
 }
 unset_dont_use [get_lib_cells {*/HB*}]
-repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning
+# When the stage changes anything, every net is routed again (below), so hold takes more margin.
+repair_timing -hold -hold_margin [expr {$margin + $eco_reroute_margin}] -skip_pin_swap -skip_gate_cloning
 set_dont_use [get_lib_cells {*/HB*}]
 report_slack "repaired"
 
@@ -187,7 +189,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-utl::info FLW 410 "eco: [llength $changed] cells added or resized with a hold margin of $margin ps"
+utl::info FLW 410 [format "eco: %d cells added or resized with a hold margin of %.1f ps" [llength $changed] \
+  [expr {$margin + $eco_reroute_margin}]]
 
 if {[llength $changed]} {
   # New cells keep a site free on either side, so that none sits against the pins of a routed cell.
@@ -198,38 +201,27 @@ if {[llength $changed]} {
     $inst setPlacementStatus PLACED
   }
 
-  # The wires of every net on a changed cell are removed, and only those nets are routed again.
+  # Every routed net is routed again from its global-route guides. Routing only the nets of the
+  # changed cells left 729 markers after two iterations in run p1 final (381 M1 and 336 M2 metal
+  # spacing, unchanged from one iteration to the next), where a full detailed route of the same
+  # guides ends clean.
   set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
-      }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      lappend nets $net
     }
   }
-  set nets [lsort -unique $nets]
   if {[file exists $::env(ECO_PINS)]} {
     set list [open $::env(ECO_PINS)]
     foreach name [lsort -unique [split [string trim [read $list]] \n]] {
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 419 "eco: no net on $name"
-      }
-      lappend nets [$iterm getNet]
-      utl::info FLW 421 "eco: $name had no access point in an earlier session, net [[$iterm getNet] getName] routed again"
+      utl::info FLW 421 "eco: $name had no access point in an earlier session"
     }
     close $list
-    set nets [lsort -unique $nets]
   }
   foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    odb::dbWire_destroy [$net getWire]
   }
-  utl::info FLW 411 "eco: [llength $nets] nets to route again"
+  utl::info FLW 411 "eco: [llength $nets] nets to route again, every routed net"
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
   # The router can stop on a pin of an untouched net that has no access point in this session

@@ -175,10 +175,11 @@ above 55 ps at SS (the far half of the pins behind a new buffer; the global rout
 nets on M2 and M3, where the placement estimate misjudges them by up to 19 ps), puts a buffer ahead of
 each port register clocked more than 40 ps before the mean register arrival, and repairs hold below
 5 ps, with 10 ps more at the registers on new clock nets, which have no parasitics yet. New cells are
-legalised with a free site on either side and every routed cell locked, and only the nets on new cells
-are routed again. When the router stops on a pin without access points (DRT-1231), `flow/eco_rounds.sh`
-runs the session again from the routed database with that pin's net routed again too, at most three
-times. The result is extracted once more for its report. `flow/finish.tcl` places plain fillers of each
+legalised with a free site on either side and every routed cell locked. When it has changed anything,
+every net is routed again from its global-route guides, and hold takes 5 ps more margin for that:
+routing only the nets of the new cells left metal spacing markers on M1 and M2 that the router did not
+reduce (runs/hold-margin-and-eco.rst). When the router stops on a pin without access points
+(DRT-1231), `flow/eco_rounds.sh` runs the session again from the routed database, at most three times. The result is extracted once more for its report. `flow/finish.tcl` places plain fillers of each
 Vt, and `make final` streams the GDS with KLayout.
 
 ## Hand-off views
