@@ -7,8 +7,8 @@ its east edge, so the copies connect to each other by abutment and the top route
 The top supplies the clock, the reset, the scan ports and the channel number strap at the south edge of
 every copy, joins the supply straps on M9 and may route its own buses on M7 through the reserved bands.
 
-The block is not signed off yet (see Open items). Figures come from run p1 closing (flow of commit
-09879de) unless another run is named, and every figure on an SRAM path is an estimate because the SRAM
+The block is not signed off yet (see Open items). Figures come from run p1 final (flow of commit
+7059da5) unless another run is named, and every figure on an SRAM path is an estimate because the SRAM
 models are typical-only (see Estimates).
 
 Views
@@ -43,8 +43,8 @@ not routed into ``views-estimate``, which is never handed off.
      - side, layer, centre offset and width of every signal pin
 
 The models carry no driving cell, load, uncertainty, derate or port budget. The top applies its own.
-They were within 0.30 ps of the block on every port at SS, TT and FF in run p1 closing
-(``scripts/check_models.tcl``), and within 0.42 ps in run p1 route (commit e959e53).
+They were within 0.30 ps of the block on every port at SS, TT and FF in run p1 final and in run p1
+closing (``scripts/check_models.tcl``), and within 0.42 ps in run p1 route (commit e959e53).
 
 Abutment and pin order
 ----------------------
@@ -117,14 +117,14 @@ corner.
      - FF
      - run
    * - insertion to the latest sink (ps)
-     - 323.9
-     - not measured
-     - 220.8
-     - ``scripts/check_clock.tcl`` on the views' extraction
+     - 335.5
+     - 262.9
+     - 223.5
+     - ``scripts/check_clock.tcl`` on the views' extraction, run p1 final
    * - register skew (ps)
-     - 137.4
-     - not measured
-     - 100.4
+     - 149.1
+     - 119.1
+     - 103.2
      - the same
    * - arrival at the register that the port budgets count from, late and early (ps)
      - 281.3, 241.6
@@ -137,13 +137,17 @@ The top therefore times each abutment as a path from the east registers of one c
 registers of its neighbour, with its own clock arrival at each of the two ``clk`` pins. Every copy has
 the same tree, so the top aligns adjacent copies by balancing its own tree to the sixteen ``clk`` pins.
 A copy whose ``clk`` arrives later than its west neighbour's loses the difference from the hold margin of
-that abutment. At FF that margin is the early clock-to-output of ``ib_e`` and ``ob_e`` less the hold arc
-of ``ib_w`` and ``ob_w``, which we have not yet computed from the models. The block itself was closed with minimum port
-delays of 0 ps, that is, with the west neighbour's fastest output arriving with the clock.
+that abutment. ``scripts/abutment_hold.tcl`` times two abutted copies flat from ``tdec.v`` and
+``tdec.spef``, each copy clocked from a ``clk`` pin of its own, with 8 ps of hold uncertainty and 5%
+OCV. With both copies clocked together the worst crossing path keeps +113.2 ps of hold at FF and
++232.8 ps at SS (both through ``ob_w[28]`` of the east copy, run p1 final): the top may clock
+a copy up to 113 ps later than its west neighbour. The check runs in ``make check-views`` and fails
+with the east copy clocked 300 ps late (-186.8 ps). The block itself was closed with minimum port delays
+of 0 ps, that is, with the west neighbour's fastest output arriving with the clock.
 
 The SRAMs are clocked from an early branch of their own. Each macro has a chain from an early buffer of
 the tree, with repeaters every 80 um and a last buffer at its clock pins, and the chains lead the mean
-register arrival by +47.0 to +75.3 ps at FF (``scripts/check_clock.tcl``, run p1 closing), against 40 ps needed for the macros' input hold. The branch is inside the copy and needs
+register arrival by +47.3 to +75.4 ps at FF (``scripts/check_clock.tcl``, run p1 final), against 40 ps needed for the macros' input hold. The branch is inside the copy and needs
 nothing from the top, but it is left out of the mean arrival that the port budgets count from.
 
 Scan
@@ -151,13 +155,13 @@ Scan
 
 Every flop is a scan flop (SDFH) on one of 8 chains. In run p1 route (commit e959e53) the 12,697 flops
 form seven chains of 1,587 and one of 1,588, and every chain passed the flush on the final netlist. The
-chains are ordered by clock arrival after the tree is built. In run p1 closing they are again seven
-of 1,587 flops and one of 1,588, and all eight flushed. SDFH has only an inverted output, so each chain
+chains are ordered by clock arrival after the tree is built. In runs p1 closing and p1 final they are
+again seven of 1,587 flops and one of 1,588, and all eight flushed. SDFH has only an inverted output, so each chain
 inverts from flop to flop, and the test program must account for it.
 
 ``scan_en`` high selects shift and also opens every clock gate through its test enable. Shift runs at
 100 MHz (10 ns), with the tester strobing every port at 20% of the period, which is the 2,000 ps budget
-in ``shift`` mode. Shift setup had +7,497 ps at SS in sign-off (run p1 closing).
+in ``shift`` mode. Shift setup had +7,497.7 ps at SS in sign-off (run p1 final).
 ``scan_en`` must be held at 0 in functional operation.
 
 Power
@@ -170,11 +174,11 @@ than stated here.
 
 The specification allows 2% static drop per rail. The drops of the chip grid and of the block add, so we
 share the budget: 1% inside the block from its M9 pins to the cells, and 1% for the chip grid from the
-supply to the M9 pins of every copy (design review, R8). The block had 0.54% at 65.1 mW (sign-off ``ir``,
-run p1 closing), an estimate for the reason below. The block grid under M9 has M8 straps at the same
+supply to the M9 pins of every copy (design review, R8). The block had 0.54% at 65.3 mW (sign-off ``ir``,
+run p1 final), an estimate for the reason below. The block grid under M9 has M8 straps at the same
 pitch, M5 and M6 straps at 2.7 um and via stacks on M7 only in the gaps between the reserved bands.
 
-A copy draws 65.1 mW at the workload (same run), so a row of sixteen draws about 1.04 W. The figure is an
+A copy draws 65.3 mW at the workload (same run), so a row of sixteen draws about 1.04 W. The figure is an
 estimate, because the eight SRAMs enter with the specification's budgets of 2.5 mW for each frame buffer
 and 1.5 mW for each other SRAM, 14 mW in all.
 
@@ -254,9 +258,8 @@ The SPEF holds one extraction corner, which the models and the SDC checks use at
 Open items
 ----------
 
-- Clock slew reaches 75.0 ps at TT against 60 ps on 36 register clock pins (run p1 closing).
-- One port register, u_loader/g_pack[0].symbol[26], is clocked 59.6 ps before the mean register
-  arrival at SS, against 55.6 ps (5% of the period). Its port paths meet setup and hold in sign-off,
-  and only the skew limit fails.
-- The ECO stage has not yet been shown to route a repair cleanly on the routed database.
-- The insertion and skew at TT and the hold margin of the abutment at FF are not measured yet.
+- Hold misses by 1.4 ps at FF on one scan path inside the copy, g_outer[0].u_siso/fwd_gamma[24] to
+  fwd_gamma[25]/SI, in both modes (run p1 final). No port path is involved.
+- The ECO stage routes every net again once it changes a cell, which moved single hold endpoints by up
+  to 22.1 ps; a later repair of the path above needs either more margin there or an incremental route
+  that converges.

@@ -162,12 +162,34 @@ register clock pins furthest from the driver moves behind a BUFx16f at their cen
 registers of that net would then pass 345 ps at the slow corner. Registers on port paths stay on
 their nets.
 
-Open
-----
+In run p1 final the stage split 17 leaf nets (their worst register pins read 55.2 to 76.7 ps at SS
+on extraction) and put buffers ahead of 5 port registers that arrived 40 to 65 ps before the mean. In
+the same run the whole route stage came first and the stage then routed every net again (final-run.rst).
+Sign-off on the result, run p1 final (flow of commit 7059da5)::
 
-- The repair must judge the tree on parasitics close to the routed ones. Global-route parasitics are
-  the nearest, but the resizing there stopped ``repair_design``. The next attempt should resize on
-  global-route parasitics in a session of its own, after ``repair_design``, or route the clock nets
-  first and repair on their extraction.
-- The split that moved u_loader/g_pack[0].symbol[26] early broke the skew limit on port registers,
-  which the split rule does not look at.
+    PASS  clocks       10 of 10 items passed
+    pass slew/func/TT: 49.988 ps (at most 60), g_outer[0].u_siso/ext_tag[4]$_DFF_P_/CLK; 0 of 12697 pins over
+    pass port_skew/func/SS/clk: 0.042088 ns (at most 0.05555), u_boundary/g_inner[0].g_window[3].value[17]$_DFF_P_/CLK at 0.3038, mean 0.2617; 0 of 207 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed block
+     - worst clock slew at TT
+     - pins above 60 ps
+     - port register skew at SS
+   * - run p1 route (commit e959e53)
+     - 99.2 ps
+     - 98
+     - within the limit
+   * - run p1 closing (flow of commit 09879de)
+     - 75.0 ps
+     - 36
+     - 59.6 ps, limit 55.6
+   * - run p1 final (flow of commit 7059da5)
+     - 50.0 ps
+     - 0
+     - 42.1 ps
+
+The class is closed. The cost is one more stage on 255 registers and a full detailed route in the
+ECO stage, which brought a hold miss of its own (final-run.rst).

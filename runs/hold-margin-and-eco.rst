@@ -91,3 +91,29 @@ free memory for the closing run. We read the carried-over markers as state that 
 stage now ends its session with exit status 3 and the pin listed, and ``flow/eco_rounds.sh`` starts a
 new session from the routed database that removes the wires of the listed pins' nets along with the
 others. That form has not been run on its own before the closing run.
+
+Closing run: routing of the changed nets only, then of every net
+-----------------------------------------------------------------
+
+In run p1 final (this session's rebuild from a clean clone, route stage of commit 5dbb4b8, THREADS=10)
+the ECO stage of commit c52aa1b split 17 leaf clock nets, put 3 buffers ahead of 5 early port
+registers and added hold buffers, 49 cells in all, and removed the wires of 98 nets. The router did
+not stop on DRT-1231 this time, but it did not converge either::
+
+    [INFO DRT-0199]   Number of violations = 1107.
+    [INFO DRT-0199]   Number of violations = 729.
+    Viol/Layer          M1     M2     M3     M4     V5
+    CutSpcTbl            0      0      0      0      4
+    Metal Spacing      381    336      1      2      0
+
+The M1 metal spacing markers stayed at 381 from the first iteration to the second and the M2 ones
+went from 345 to 336, 31 minutes into the router, with each iteration taking about 15 minutes. At that
+rate the stage would not end inside the session, so it was stopped. ``check_placement`` passed on the
+legalised cells of the trial, so the new cells do not overlap; we did not find the markers' cause
+before the next run had to start. The stage now routes every net again from its global-route guides
+once it has changed a cell, as the route stage's own detailed routing does, and repairs hold with
+5 ps more margin for the change that a new detailed route brings (commit 7059da5).
+
+The full detailed route ended with 0 markers after 7 iterations in 69 minutes, and the clock classes
+closed, but single hold endpoints moved by up to 22.1 ps and one scan path ends at -1.4 ps at FF
+(final-run.rst).

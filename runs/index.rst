@@ -218,3 +218,47 @@ standard cell but taps.
      - n/a
      - n/a
      - hold-margin-and-eco
+   * - p1 clock-tree trial, clusters of 20 within 40 um
+     - 5dbb4b8 with that change
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock-slew (insertion 356.5 ps at SS on placement parasitics, over the limit)
+   * - p1 closing, clock ECO trial on a copy
+     - c3be562 before the fresh-session rerun
+     - ECO
+     - +70.2 (before routing)
+     - 0
+     - +5.0 (before routing)
+     - n/a
+     - stopped at 1,265 markers in the second iteration, after DRT-1231
+     - n/a
+     - n/a
+     - hold-margin-and-eco
+   * - p1 final, ECO routing the changed nets only
+     - route of 5dbb4b8, ECO of c52aa1b
+     - ECO
+     - +71.2 (before routing)
+     - 0
+     - +5.1 (before routing)
+     - 0 at global route
+     - stopped at 729 markers after two iterations
+     - n/a
+     - n/a
+     - hold-margin-and-eco
+   * - p1 final
+     - 7059da5 (route of 5dbb4b8, RTL 0d13d4e)
+     - sign-off run
+     - +92.3
+     - 0
+     - -1.4
+     - 0
+     - 0 (router, sign-off routing, kit deck in 72 of 360 windows, LVS)
+     - 59,677
+     - 9,284.2
+     - final-run, clock-slew, hold-margin-and-eco

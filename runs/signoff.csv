@@ -1,14 +1,14 @@
 name,figure,value
 tdec,bench_frame_cycles,32348
-tdec,cell_area_um2,9264.03
+tdec,cell_area_um2,9284.18
 tdec,core_area_um2,35058.8
 tdec,die_area_um2,35899.2
 tdec,excepted_endpoints,0
 tdec,exceptions,2
-tdec,hold_slack_ns,0.00227
+tdec,hold_slack_ns,-0.001402
 tdec,period_ns,1.111
-tdec,power_mw,65.1401
-tdec,setup_slack_ns,0.075081
+tdec,power_mw,65.294
+tdec,setup_slack_ns,0.092267
 tdec,synth_cells,55622
 tdec,timed_endpoints,53450
-tdec,wire_length_um,435738
+tdec,wire_length_um,436103
