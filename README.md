@@ -62,8 +62,8 @@ coverage and mutants, the four-state reset simulation, the flow from synthesis t
 floorplan and scan check, the SLVT share, the scan flush of every chain, each of the project's own checks
 on a deliberately bad input, and `signoff run --early` on the placed database. It ends with
 `N passed, N failed`. CI runs `.ci/run`, which installs what the checks need and calls it. A dry run of
-`.ci/run` on a clean clone of commit bf20f9f with an empty HOME and 4 threads passed 13 of 13 checks in
-21 minutes.
+`.ci/run` on a clean clone of commit 113ba86 with an empty HOME and 4 threads passed 13 of 13 checks in
+23 minutes.
 
 ## Tools
 
