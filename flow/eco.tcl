@@ -24,9 +24,11 @@ set eco_slew_target 55.0       ;# ps at the slow corner; sign-off holds 60 ps at
                                ;# wire-bound nets read within 2 ps of the slow corner
 set eco_port_skew_target 40.0  ;# ps before the mean register clock arrival; sign-off allows 55.6
 set eco_insertion_budget 345.0 ;# ps at the slow corner with one more stage; the limit is 350 ps
-set eco_wire_margin 10.0       ;# ps of hold margin at registers moved to a new clock net
+set eco_wire_margin 25.0       ;# ps of hold margin at registers moved to a new clock net; in run
+                               ;# p1 final such endpoints lost up to 21.4 ps from this session's view
 set eco_padding 1              ;# sites kept free either side of a new cell
-set eco_reroute_margin 5.0     ;# ps of hold margin for the change of a full detailed route
+set eco_reroute_margin 10.0    ;# ps of hold margin for the change of a full detailed route; in run
+                               ;# p1 final other endpoints moved by up to 12.4 ps
 
 # EXTRACTED PARASITICS
 foreach corner {slow fast} {
@@ -162,8 +164,9 @@ utl::info FLW 417 [format "eco: %d port registers, mean clock arrival %.1f ps, %
   [llength $port_flops] $mean $port_buffers]
 
 # HOLD
-# A new clock net has no parasitics until it is extracted, so the registers on it read early by
-# its wire delay; paths that they capture get that much more hold margin.
+# A new clock net has no parasitics until it is extracted, and neither has the wire from the old
+# driver to the new buffer, so the registers on it read early by both wire delays; paths that they
+# capture get that much more hold margin.
 if {[llength $moved_clock_pins]} {
   set sdc [open constraints/flow.sdc]
   if {![regexp {set_clock_uncertainty -hold ([0-9.]+)} [read $sdc] -> uncertainty]} {
