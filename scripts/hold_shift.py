@@ -18,23 +18,56 @@ def pin_class(pin):
     return {"SI": "scan", "D": "functional"}.get(pin.rsplit("/", 1)[-1], "other")
 
 
+def read_clock_nets(path):
+    nets = {}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            nets[fields[0]] = fields[1]
+    return nets
+
+
+def net_class(net):
+    """The ECO stage names the clock nets that it adds eco_clk_N (leaf splits) and eco_portclk_N."""
+    if net.startswith("eco_portclk_"):
+        return "port clock buffer"
+    if net.startswith("eco_clk_"):
+        return "new clock net"
+    return "other clock net"
+
+
+def print_table(title, common, before, after, classify):
+    print(f"{title:<18} {'pins':>6} {'worst shift':>12} {'median shift':>13} {'worst after':>12}")
+    classes = {}
+    for pin in common:
+        classes.setdefault(classify(pin), []).append(pin)
+    for name in sorted(classes):
+        pins = classes[name]
+        shifts = [after[pin] - before[pin] for pin in pins]
+        print(f"{name:<18} {len(pins):>6} {min(shifts):>12.1f} {statistics.median(shifts):>13.1f} "
+              f"{min(after[pin] for pin in pins):>12.1f}")
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: hold_shift.py BEFORE AFTER")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: hold_shift.py BEFORE AFTER [CLOCK_NETS]")
     before = read_slacks(sys.argv[1])
     after = read_slacks(sys.argv[2])
     common = sorted(set(before) & set(after))
     if not common:
         sys.exit("no register pin is in both reports")
 
-    print(f"{'class':<11} {'pins':>6} {'worst shift':>12} {'median shift':>13} {'worst after':>12}")
-    for name in ("functional", "scan", "other"):
-        pins = [pin for pin in common if pin_class(pin) == name]
-        if not pins:
-            continue
-        shifts = [after[pin] - before[pin] for pin in pins]
-        print(f"{name:<11} {len(pins):>6} {min(shifts):>12.1f} {statistics.median(shifts):>13.1f} "
-              f"{min(after[pin] for pin in pins):>12.1f}")
+    print_table("endpoint", common, before, after, pin_class)
+    if len(sys.argv) == 4:
+        nets = read_clock_nets(sys.argv[3])
+        missing = [pin for pin in common if pin.rsplit("/", 1)[0] not in nets]
+        if missing:
+            sys.exit(f"{len(missing)} endpoints have no clock net in {sys.argv[3]}, first {missing[0]}")
+        print()
+        print_table("capture clock", common, before, after,
+                    lambda pin: net_class(nets[pin.rsplit("/", 1)[0]]))
     print(f"pins under 50 ps in only one report: {len(set(before) ^ set(after))}")
 
 

@@ -45,6 +45,13 @@ check model_cases python3 model/gen_cases.py --check
 check signoff_function signoff_run signoff/tdec.toml --only lock,design,bench,coverage,mutants \
   -j "$threads" --out build/signoff/function
 
+# HOLD SHIFT BETWEEN TWO EXTRACTIONS (a register missing from the clock net list must stop it)
+hold_cases=tests/cases/hold_shift
+check hold_shift python3 scripts/hold_shift.py $hold_cases/before.txt $hold_cases/after.txt \
+  $hold_cases/clock_nets.txt
+check hold_shift_fault must_fail python3 scripts/hold_shift.py $hold_cases/before.txt \
+  $hold_cases/after.txt $hold_cases/clock_nets_missing.txt
+
 # FOUR-STATE RESET SIMULATION
 check xprop bash tests/xprop/run.sh
 check xprop_fault must_fail bash tests/xprop/run.sh +inject_x
