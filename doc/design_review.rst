@@ -1,9 +1,9 @@
 Hogfish-TDEC design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements
-and the plan. They worked concrete cases through it and reported only faults they could show. A second
-review of the plan later added four cases (S1 to S4). Every fault below is fixed in the specification, and
+The plan went through a design review before design work, from the requirements and the plan alone. It
+worked concrete cases through the plan and reports only faults that it could show. A second review of the
+plan later added four cases (S1 to S4). Every fault below is fixed in the specification, and
 each row names the test or run that covers it.
 
 .. list-table::
@@ -89,7 +89,8 @@ each row names the test or run that covers it.
        while block sign-off still passed.
      - The bands are blockages for the block's own router only. The LEF abstract obstructs the gaps and
        leaves the bands free.
-     - A check of the exported LEF for M7 obstructions inside the bands (with the hand-off views).
+     - ``scripts/check_lef_bands.py`` on the exported LEF in ``make check-views``, with its fault test
+       (passed in run p1 release).
    * - S2
      - high
      - At P = 1 an outer read and a write of the same extrinsic word met in one cycle (backward step 76

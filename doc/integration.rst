@@ -7,8 +7,8 @@ its east edge, so the copies connect to each other by abutment and the top route
 The top supplies the clock, the reset, the scan ports and the channel number strap at the south edge of
 every copy, joins the supply straps on M9 and may route its own buses on M7 through the reserved bands.
 
-The block is not signed off yet (see Open items). Figures come from run p1 final (flow of commit
-7059da5) unless another run is named, and every figure on an SRAM path is an estimate because the SRAM
+The block is signed off as release 1.0. Figures come from run p1 release (commit deca53c, the release
+run) unless another run is named, and every figure on an SRAM path is an estimate because the SRAM
 models are typical-only (see Estimates).
 
 Views
@@ -43,8 +43,8 @@ not routed into ``views-estimate``, which is never handed off.
      - side, layer, centre offset and width of every signal pin
 
 The models carry no driving cell, load, uncertainty, derate or port budget. The top applies its own.
-They were within 0.30 ps of the block on every port at SS, TT and FF in run p1 final and in run p1
-closing (``scripts/check_models.tcl``), and within 0.42 ps in run p1 route (commit e959e53).
+They were within 0.30 ps of the block on every port at SS, TT and FF in run p1 release, as in runs
+p1 final and p1 closing (``scripts/check_models.tcl``), and within 0.42 ps in run p1 route (commit e959e53).
 
 Abutment and pin order
 ----------------------
@@ -117,19 +117,19 @@ corner.
      - FF
      - run
    * - insertion to the latest sink (ps)
-     - 335.5
-     - 262.9
-     - 223.5
-     - ``scripts/check_clock.tcl`` on the views' extraction, run p1 final
+     - 333.7
+     - 259.8
+     - 221.8
+     - ``scripts/check_clock.tcl`` on the views' extraction, run p1 release
    * - register skew (ps)
-     - 149.1
-     - 119.1
-     - 103.2
+     - 147.3
+     - 116.1
+     - 101.5
      - the same
    * - arrival at the register that the port budgets count from, late and early (ps)
-     - 281.3, 241.6
-     - 216.7, 188.2
-     - 182.1, 158.7
+     - 281.4, 241.5
+     - 217.1, 187.8
+     - 181.8, 158.8
      - the comment at the top of each written SDC
 
 The timing models refer every arc to the ``clk`` pin and include the copy's insertion at their corner.
@@ -139,15 +139,16 @@ the same tree, so the top aligns adjacent copies by balancing its own tree to th
 A copy whose ``clk`` arrives later than its west neighbour's loses the difference from the hold margin of
 that abutment. ``scripts/abutment_hold.tcl`` times two abutted copies flat from ``tdec.v`` and
 ``tdec.spef``, each copy clocked from a ``clk`` pin of its own, with 8 ps of hold uncertainty and 5%
-OCV. With both copies clocked together the worst crossing path keeps +113.2 ps of hold at FF and
-+232.8 ps at SS (both through ``ob_w[28]`` of the east copy, run p1 final): the top may clock
-a copy up to 113 ps later than its west neighbour. The check runs in ``make check-views`` and fails
-with the east copy clocked 300 ps late (-186.8 ps). The block itself was closed with minimum port delays
+OCV. With both copies clocked together the worst crossing path keeps +124.4 ps of hold at FF and
++258.8 ps at SS (both through ``ob_w[35]`` of the east copy, run p1 release): the top may clock
+a copy up to 124 ps later than its west neighbour. The check runs in ``make check-views`` and fails
+with the east copy clocked 300 ps late (-175.6 ps). The block itself was closed with minimum port delays
 of 0 ps, that is, with the west neighbour's fastest output arriving with the clock.
 
 The SRAMs are clocked from an early branch of their own. Each macro has a chain from an early buffer of
 the tree, with repeaters every 80 um and a last buffer at its clock pins, and the chains lead the mean
-register arrival by +47.3 to +75.4 ps at FF (``scripts/check_clock.tcl``, run p1 final), against 40 ps needed for the macros' input hold. The branch is inside the copy and needs
+register arrival by +46.9 to +75.2 ps at FF (``scripts/check_clock.tcl``, run p1 release), against 40 ps
+needed for the macros' input hold. The branch is inside the copy and needs
 nothing from the top, but it is left out of the mean arrival that the port budgets count from.
 
 Scan
@@ -155,13 +156,13 @@ Scan
 
 Every flop is a scan flop (SDFH) on one of 8 chains. In run p1 route (commit e959e53) the 12,697 flops
 form seven chains of 1,587 and one of 1,588, and every chain passed the flush on the final netlist. The
-chains are ordered by clock arrival after the tree is built. In runs p1 closing and p1 final they are
-again seven of 1,587 flops and one of 1,588, and all eight flushed. SDFH has only an inverted output, so each chain
+chains are ordered by clock arrival after the tree is built. In runs p1 closing, p1 final and p1 release
+they are again seven of 1,587 flops and one of 1,588, and all eight flushed. SDFH has only an inverted output, so each chain
 inverts from flop to flop, and the test program must account for it.
 
 ``scan_en`` high selects shift and also opens every clock gate through its test enable. Shift runs at
 100 MHz (10 ns), with the tester strobing every port at 20% of the period, which is the 2,000 ps budget
-in ``shift`` mode. Shift setup had +7,497.7 ps at SS in sign-off (run p1 final).
+in ``shift`` mode. Shift setup had +7,496.5 ps at SS in sign-off (run p1 release).
 ``scan_en`` must be held at 0 in functional operation.
 
 Power
@@ -174,11 +175,11 @@ than stated here.
 
 The specification allows 2% static drop per rail. The drops of the chip grid and of the block add, so we
 share the budget: 1% inside the block from its M9 pins to the cells, and 1% for the chip grid from the
-supply to the M9 pins of every copy (design review, R8). The block had 0.54% at 65.3 mW (sign-off ``ir``,
-run p1 final), an estimate for the reason below. The block grid under M9 has M8 straps at the same
+supply to the M9 pins of every copy (design review, R8). The block had 0.54% on VDD and 0.50% on VSS at
+65.4 mW (sign-off ``ir``, run p1 release), an estimate for the reason below. The block grid under M9 has M8 straps at the same
 pitch, M5 and M6 straps at 2.7 um and via stacks on M7 only in the gaps between the reserved bands.
 
-A copy draws 65.3 mW at the workload (same run), so a row of sixteen draws about 1.04 W. The figure is an
+A copy draws 65.4 mW at the workload (same run), so a row of sixteen draws about 1.05 W. The figure is an
 estimate, because the eight SRAMs enter with the specification's budgets of 2.5 mW for each frame buffer
 and 1.5 mW for each other SRAM, 14 mW in all.
 
@@ -258,8 +259,9 @@ The SPEF holds one extraction corner, which the models and the SDC checks use at
 Open items
 ----------
 
-- Hold misses by 1.4 ps at FF on one scan path inside the copy, g_outer[0].u_siso/fwd_gamma[24] to
-  fwd_gamma[25]/SI, in both modes (run p1 final). No port path is involved.
-- The ECO stage routes every net again once it changes a cell, which moved single hold endpoints by up
-  to 22.1 ps; a later repair of the path above needs either more margin there or an incremental route
-  that converges.
+Nothing is open in sign-off. The smallest margin in the block is +1.4 ps of hold at FF on the input path
+from ``id[0]`` to ``u_bus_in/symbol_first`` (sign-off, run p1 release, in both modes). The strap is tied
+at the top and does not switch in use. The flow's own extraction timed the same path at +16.2 ps; the
+difference is the register that each picks as the reference of the input budget with one corner or two
+loaded (sign-off and the written SDC at FF count from ``u_loader/g_pack[2].symbol[12]``), which we have
+not traced further.

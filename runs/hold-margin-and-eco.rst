@@ -117,3 +117,55 @@ once it has changed a cell, as the route stage's own detailed routing does, and 
 The full detailed route ended with 0 markers after 7 iterations in 69 minutes, and the clock classes
 closed, but single hold endpoints moved by up to 22.1 ps and one scan path ends at -1.4 ps at FF
 (final-run.rst).
+
+Cause of the hold miss of run p1 final, and the margins set from it
+--------------------------------------------------------------------
+
+``scripts/clock_nets.tcl`` lists the clock net of every register of run p1 final's final database,
+and ``scripts/hold_shift.py`` with that list classes the hold endpoints by the clock net that
+captures them (hold lists of the routed database and of the ECO stage's result, both on the
+project's extraction)::
+
+    capture clock        pins  worst shift  median shift  worst after
+    new clock net         314        -22.1          -1.5         -1.4
+    other clock net     19846        -12.4           0.0          8.5
+    port clock buffer       5         10.0          21.8         34.4
+
+Every endpoint that lost more than 12.4 ps is captured by a register that the stage moved behind a
+new clock buffer (eco_clk_N). When the repair runs, the new clock net has no parasitics, nor has the
+wire from the old driver to the new buffer, so those registers read their clock early. The stage
+allowed 10 ps for that; the worst endpoint was 21.4 ps short of its repaired figure after
+extraction (it read at least 20 ps in the repair: 10 ps of margin above the 10 ps of added
+uncertainty, and ended at -1.4 ps). The other endpoints moved by up to 12.4 ps with the new detailed
+route alone, against 5 ps allowed.
+
+The ECO stage now allows 25 ps at registers on new clock nets (``eco_wire_margin``) and 10 ps for the
+full detailed route (``eco_reroute_margin``, 15 ps with the base margin), commit 309df4c. Both are
+taken from the figures above with a few picoseconds to spare. In the next run the stage added 1,470
+cells at these margins (161 before), with the setup estimate in the repair session unchanged at
++71.2 ps at SS::
+
+    [INFO RSZ-0046] Found 1380 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1450 hold buffers.
+    [INFO FLW-0401] repaired: worst max slack 71.2 ps, tns 0.0 ps at the slow corner
+    [INFO FLW-0401] repaired: worst min slack 15.0 ps, tns 0.0 ps at the fast corner
+    [INFO FLW-0410] eco: 1470 cells added or resized with a hold margin of 15.0 ps
+
+The stage then routed every net again (17,745 markers after the first iteration, 0 after the last)
+and the extraction of its result read::
+
+    [INFO FLW-0412] eco: detailed route, 0 violations
+    [INFO FLW-0401] after eco: worst max slack 75.0 ps, tns 0.0 ps at the slow corner
+    [INFO FLW-0401] after eco: worst min slack 13.2 ps, tns 0.0 ps at the fast corner
+
+and the same comparison, routed database against the stage's result (run p1 release)::
+
+    capture clock        pins  worst shift  median shift  worst after
+    new clock net         167        -18.8          -0.5         17.6
+    other clock net     19182        -12.1           0.0         13.2
+    port clock buffer       1         24.1          24.1         47.5
+
+The shifts were of the same size as in run p1 final, and the margins covered them: the worst
+endpoint on a new clock net ends at +17.6 ps, the worst of all at +13.2 ps. Sign-off read hold
++17.6, +18.1 and +1.4 ps at SS, TT and FF (release-1.0.rst). The FF figure is an input path from
+``id[0]``, which the project's extraction timed at +16.2 ps, not a path that the ECO stage moved.

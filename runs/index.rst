@@ -262,3 +262,14 @@ standard cell but taps.
      - 59,677
      - 9,284.2
      - final-run, clock-slew, hold-margin-and-eco
+   * - p1 release
+     - deca53c (route of 5dbb4b8, RTL 0d13d4e)
+     - sign-off run, release 1.0
+     - +75.0
+     - 0
+     - +1.4
+     - 0
+     - 0 (router, sign-off routing, kit deck in 72 of 360 windows, LVS)
+     - 60,986
+     - 9,417.8
+     - release-1.0, hold-margin-and-eco

@@ -3,30 +3,20 @@ import statistics
 import sys
 
 
-def read_slacks(path):
-    slacks = {}
-    with open(path) as report:
-        for number, line in enumerate(report, 1):
-            fields = line.split()
-            if len(fields) != 2:
-                sys.exit(f"{path}:{number}: unparsed line: {line.rstrip()}")
-            slacks[fields[0]] = float(fields[1])
-    return slacks
-
-
-def pin_class(pin):
-    return {"SI": "scan", "D": "functional"}.get(pin.rsplit("/", 1)[-1], "other")
-
-
-def read_clock_nets(path):
-    nets = {}
+def read_pairs(path, convert):
+    """Reads lines of two fields, a name and a value, into a dictionary."""
+    pairs = {}
     with open(path) as listing:
         for number, line in enumerate(listing, 1):
             fields = line.split()
             if len(fields) != 2:
                 sys.exit(f"{path}:{number}: unparsed line: {line.rstrip()}")
-            nets[fields[0]] = fields[1]
-    return nets
+            pairs[fields[0]] = convert(fields[1])
+    return pairs
+
+
+def pin_class(pin):
+    return {"SI": "scan", "D": "functional"}.get(pin.rsplit("/", 1)[-1], "other")
 
 
 def net_class(net):
@@ -53,15 +43,15 @@ def print_table(title, common, before, after, classify):
 def main():
     if len(sys.argv) not in (3, 4):
         sys.exit("usage: hold_shift.py BEFORE AFTER [CLOCK_NETS]")
-    before = read_slacks(sys.argv[1])
-    after = read_slacks(sys.argv[2])
+    before = read_pairs(sys.argv[1], float)
+    after = read_pairs(sys.argv[2], float)
     common = sorted(set(before) & set(after))
     if not common:
         sys.exit("no register pin is in both reports")
 
     print_table("endpoint", common, before, after, pin_class)
     if len(sys.argv) == 4:
-        nets = read_clock_nets(sys.argv[3])
+        nets = read_pairs(sys.argv[3], str)
         missing = [pin for pin in common if pin.rsplit("/", 1)[0] not in nets]
         if missing:
             sys.exit(f"{len(missing)} endpoints have no clock net in {sys.argv[3]}, first {missing[0]}")

@@ -8,46 +8,44 @@ is hardened on ASAP7 at 900 MHz with eight SRAM macros.
 
 ![Routed and filled layout: frame buffers west, window and extrinsic SRAMs north, cells coloured by scan chain over the fill, reserved M7 bands in green](doc/final.png)
 
-The block is **not signed off**. The flow rebuilds it from the RTL to a routed, filled GDS that passes
-sign-off's routing, DRC, LVS, clocks and the comparison with the RTL. The last whole run of the flow
-(run p1 final, see below) ends in SIGNOFF OPEN: 26 checks pass, and only the slack check is open, with
--1.4 ps of hold at FF on one scan path, listed in signoff/pending with its figure (see Status). Release
-1.0 waits for that path.
+The block is **signed off**: release 1.0 (see below) is the block of run p1 release, built by
+`make signoff` at commit deca53c, which ended in SIGNOFF PASS with 29 checks passed, the project's own
+scripts 6 of 6 and every view check passing, and signoff/pending empty.
 
 ## Targets and results
 
-Figures marked "sign-off" come from the whole `signoff run --record` on run p1 final (recorded in
-runs/signoff.csv): this session's rebuild from a clean clone on 10 threads, with the flow of commit
-7059da5 (RTL of commit 0d13d4e, runs/final-run.rst). Paths through the SRAMs rest on their
-typical-only timing views, and power and drop on the specification's SRAM budgets, so those figures
-are estimates.
+Figures marked "sign-off" come from the sign-off run inside `make signoff` of run p1 release (commit
+deca53c, RTL of commit 0d13d4e, 10 threads, runs/release-1.0.rst) and are recorded in runs/signoff.csv;
+the others from the project's own scripts and view checks in the same run. Paths through the SRAMs
+rest on their typical-only timing views, and power and drop on the specification's SRAM budgets, so
+those figures are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +92.3 ps in func at SS, +244.0 at TT, +316.4 at FF | sign-off, p1 final, 7059da5 |
-| hold | no negative slack at SS and FF, 8 ps uncertainty | +16.6 ps at SS, +6.9 at TT, -1.4 at FF on 1 of 26,624 endpoints (open) | sign-off, p1 final, 7059da5 |
-| scan shift | 100 MHz | +7,497.7 ps setup at SS; hold as in func | sign-off, p1 final, 7059da5 |
-| throughput | at most 33,600 cycles a frame at 12 iterations | 32,348 cycles (about 70 Mbps) | sign-off bench `workload`, p1 final, 7059da5 |
-| size | about 45,000 placed cells, at most 90,000 | 55,622 synthesized, 59,677 after routing without taps and fill | sign-off, p1 final, 7059da5 |
-| utilization | 53% at the floorplan | 54.8% routed (cells and macros over the core) | sign-off, p1 final, 7059da5 |
-| outline | about 3:2, long side east-west | 240.0 x 149.6 um (1.60), 35,899 um2 against the frozen 35,904 | sign-off, p1 final, 7059da5 |
-| static drop | 2% per rail (block budget 1%) | 0.54% at 65.3 mW, estimate | sign-off `ir`, p1 final, 7059da5 |
-| clock insertion | at most 350 ps | 335.5 ps at SS, 262.9 at TT, 223.5 at FF; SRAM lead +47.3 to +75.4 ps at FF (at least 40) | `scripts/check_clock.tcl`, p1 final, 7059da5 |
-| column pins | east pin at its west partner's offset, layer and width | all 93 pairs match in the abstract and the database | `scripts/check_pins_lef.py`, p1 final, 7059da5 |
-| M7 reservation | one third of M7 tracks, 8 um bands at 24 um pitch | the abstract leaves all 10 bands open | `scripts/check_lef_bands.py`, p1 final, 7059da5 |
-| clock slew | sign-off limit 60 ps at TT | 50.0 ps, no register clock pin over | sign-off `clocks`, p1 final, 7059da5 |
-| port register skew | within 5% of the period of the mean arrival | 42.1 ps at SS, limit 55.6 | sign-off `clocks`, p1 final, 7059da5 |
-| abutment hold | hold met between abutted copies | +113.2 ps at FF and +232.8 at SS with both copies clocked together, the skew the top may allow | `scripts/abutment_hold.tcl`, p1 final, 7059da5 |
-| routing | clean in DRC and LVS | router 0 markers; sign-off routing, DRC (72 of 360 windows) and LVS pass | sign-off, p1 final, 7059da5 |
-| RTL comparison | the final netlist equals the RTL | 6 of 6 items, every register proved | sign-off `rtl`, p1 final, 7059da5 |
-| timing models | Liberty at SS, TT and FF within 10 ps of the block | within 0.30 ps on every port at every corner | `scripts/check_models.tcl`, p1 final, 7059da5 |
-| standalone SDC | the hand-off SDCs stand alone | 6 files load without warnings, port slacks within 0.002 ps of the block's | `scripts/check_sdc_views.py`, p1 final, 7059da5 |
-| bench | every run passes on the RTL and netlists | 11 of 11 bench items, 16 of 16 gate-level items | sign-off `bench`, `gatesim`, p1 final, 7059da5 |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, p1 final, 7059da5 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off `mutants`, p1 final, 7059da5 |
+| clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +75.0 ps in func at SS, +242.7 at TT, +316.4 at FF | sign-off, p1 release, deca53c |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +17.6 ps at SS, +18.1 at TT, +1.4 at FF (input path from `id[0]`) | sign-off, p1 release, deca53c |
+| scan shift | 100 MHz | +7,496.5 ps setup at SS; hold as in func | sign-off, p1 release, deca53c |
+| throughput | at most 33,600 cycles a frame at 12 iterations | 32,348 cycles (about 70 Mbps) | sign-off bench `workload`, p1 release, deca53c |
+| size | about 45,000 placed cells, at most 90,000 | 55,622 synthesized, 60,986 after routing without taps and fill | sign-off, p1 release, deca53c |
+| utilization | 53% at the floorplan | 55.2% routed (cells and macros over the core) | sign-off, p1 release, deca53c |
+| outline | about 3:2, long side east-west | 240.0 x 149.6 um (1.60), 35,899 um2 against the frozen 35,904 | sign-off, p1 release, deca53c |
+| static drop | 2% per rail (block budget 1%) | 0.54% VDD, 0.50% VSS at 65.4 mW, estimate | sign-off `ir`, p1 release, deca53c |
+| clock insertion | at most 350 ps | 333.7 ps at SS, 259.8 at TT, 221.8 at FF; SRAM lead +46.9 to +75.2 ps at FF (at least 40), estimate | `scripts/check_clock.tcl`, p1 release, deca53c |
+| column pins | east pin at its west partner's offset, layer and width | all 93 pairs match in the abstract and the database | `scripts/check_pins_lef.py`, p1 release, deca53c |
+| M7 reservation | one third of M7 tracks, 8 um bands at 24 um pitch | the abstract leaves all 10 bands open | `scripts/check_lef_bands.py`, p1 release, deca53c |
+| clock slew | sign-off limit 60 ps at TT | 51.6 ps, no register clock pin over | sign-off `clocks`, p1 release, deca53c |
+| port register skew | within 5% of the period of the mean arrival | 41.6 ps at SS, 35.4 at TT, 37.1 at FF, limit 55.6 | sign-off `clocks`, p1 release, deca53c |
+| abutment hold | hold met between abutted copies | +124.4 ps at FF and +258.8 at SS with both copies clocked together, the skew the top may allow | `scripts/abutment_hold.tcl`, p1 release, deca53c |
+| routing | clean in DRC and LVS | router 0 markers; sign-off routing, DRC (72 of 360 windows) and LVS pass | sign-off, p1 release, deca53c |
+| RTL comparison | the final netlist equals the RTL | 6 of 6 items, every register proved | sign-off `rtl`, p1 release, deca53c |
+| timing models | Liberty at SS, TT and FF within 10 ps of the block | within 0.30 ps on every port at every corner | `scripts/check_models.tcl`, p1 release, deca53c |
+| standalone SDC | the hand-off SDCs stand alone | 6 files load without warnings, port slacks within 0.001 ps of the block's | `scripts/check_sdc_views.py`, p1 release, deca53c |
+| bench | every run passes on the RTL and netlists | 11 of 11 bench items, 16 of 16 gate-level items | sign-off `bench`, `gatesim`, p1 release, deca53c |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, p1 release, deca53c |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off `mutants`, p1 release, deca53c |
 
 The project's own scripts on the same database (scan flush, four-state run, clock insertion and SRAM
-lead, SLVT share, floorplan, drop budget) are in runs/final-run.rst with their results.
+lead, SLVT share, floorplan, drop budget) are in runs/release-1.0.rst with their results.
 
 At P = 2 the decoder would take 17,253 cycles a frame (1.88 times P = 1), and a full row would then be
 bound by the inbound bus to one frame per 20,160 cycles a copy, about 112 Mbps each. P = 2 was built and
@@ -59,11 +57,11 @@ simulated for these figures only (run p2, commit 885c22d, runs/mapping-and-size.
 
 It runs the reference model's self-test and vector check, the sign-off command on the testbench with
 coverage and mutants, the four-state reset simulation, the flow from synthesis through placement, the
-floorplan and scan check, the SLVT share, the scan flush of every chain, each of the project's own checks
+floorplan and scan check, the SLVT share, the scan flush of every chain, the hold-shift classing, each of the project's own checks
 on a deliberately bad input, and `signoff run --early` on the placed database. It ends with
 `N passed, N failed`. CI runs `.ci/run`, which installs what the checks need and calls it. A dry run of
-`.ci/run` on a clean clone of commit 113ba86 with an empty HOME and 4 threads passed 13 of 13 checks in
-23 minutes.
+`.ci/run` on a clean clone of commit 8953bbf with an empty HOME and 4 threads passed 15 of 15 checks in
+22 minutes.
 
 ## Tools
 
@@ -96,32 +94,48 @@ rebuilds the block from a clean checkout to GDS, writes and checks the hand-off 
 `signoff run signoff/tdec.toml` in both modes at SS, TT and FF, and then the project's own scripts
 (`scripts/signoff_own.sh`): scan flush of every chain on the final netlist, the four-state reset run,
 clock insertion and SRAM lead on the routed database, SLVT share, floorplan and pins, and the static
-drop against the block's 1% budget. The view checks run beside the sign-off run. Its stage times in run p1 final
-(flow of commit 7059da5) add up to about three and a half hours on 10 threads (route stage 80 min, ECO stage
-69 min with a full detailed route), so it stays out of CI. The block has one level, so there is no flat timing
-across levels to run; `scripts/abutment_hold.tcl` times two abutted copies flat for the hold margin between them.
+drop against the block's 1% budget. The view checks run beside the sign-off run. Stages are rebuilt
+when the content of their inputs changes. From an empty build folder it takes about 3 h 35 min on 10
+threads (route stage 80 min, ECO stage 73 min with a full detailed route; runs/release-1.0.rst), so it
+stays out of CI. The block has one level, so there is no flat timing across levels to run;
+`scripts/abutment_hold.tcl` times two abutted copies flat for the hold margin between them.
+
+## Release 1.0
+
+Release 1.0 is the block of run p1 release, `make signoff THREADS=10` on a clean clone at commit
+deca53c (RTL of commit 0d13d4e). The stages up to routing came from the rebuild of run p1 final on an
+empty build folder (commit 5dbb4b8), kept by their content hashes since their inputs are unchanged;
+the run built the ECO stage onward. Nothing that builds the design has changed after deca53c. The
+record is runs/release-1.0.rst.
+
+- Signed off: SIGNOFF PASS, 29 checks passed (not applicable, with the command's reasons: frozen,
+  antenna, rebuilt, levels, faults); `signoff run signoff/tdec.toml --release` on the same database
+  also ended in SIGNOFF PASS, 29 passed. The project's own scripts 6 of 6 and every view check with its fault test pass.
+- Open: nothing in signoff/pending. Figures on SRAM paths, SRAM clock pins, power and drop are
+  estimates (typical-only SRAM views, SRAM power from the specification's budgets). The smallest
+  margin is +1.4 ps of hold at FF on the input path from `id[0]`, which the project's own extraction
+  timed at +16.2 ps; the difference is not traced.
+- Hand-off set: `make final` builds the GDS (build/flow/p1/final.gds) and `make views` the rest into
+  build/flow/p1/views, from the final database: LEF abstract, netlists for timing and for LVS, SPEF, Liberty at SS, TT and FF, standalone SDC for `func`
+  and `shift` at each corner, and the pin order; `make check-views check-views-fault` checks them.
+  doc/integration.rst is the chip team's guide to them. No view is committed.
+- The table of targets against results above is from this run.
 
 ## Status
 
 Closed: specification, reference model, full RTL (runs/rtl-freeze.rst, with the one later change in
 runs/rtl-comparison.rst), testbench, coverage and mutants, constraints by mode, the flow to a routed
 and filled GDS, the hand-off views with standalone SDC and their checks, integration notes
-(doc/integration.rst), and the project's own scripts on the routed block.
+(doc/integration.rst), the project's own scripts on the routed block, and sign-off.
 
-Fixed in run p1 final (flow of commit 7059da5), against run p1 closing (flow of commit 09879de):
+Fixed in run p1 release (commit deca53c), against run p1 final (commit 7059da5): the worst hold at FF
+was -1.4 ps on one scan path before and is +1.4 ps now, on an input path; that scan path reads +36.2 ps
+on the project's extraction. The misses came from registers that the ECO stage moves behind
+new clock buffers, whose clock wires had no parasitics when hold was repaired (up to 21.4 ps short),
+and from the stage's full detailed route (up to 12.4 ps). The stage now allows 25 ps and 10 ps for
+them, measured per capture clock net with `scripts/hold_shift.py` (runs/hold-margin-and-eco.rst),
+at a cost of 1,450 hold buffers and 17.3 ps of setup at SS.
 
-- Clock slew is 50.0 ps at TT against 60 ps (75.0 ps on 36 pins before). The leaf clock nets route on
-  M2 and M3, which the placement estimate misjudged by up to 19 ps, so the ECO stage now splits leaf
-  nets above 55 ps at SS on the extracted parasitics of the routed block (runs/clock-slew.rst).
-- Port register skew is 42.1 ps at SS against 55.6 ps (59.6 ps before): the same stage puts a buffer
-  ahead of port registers clocked more than 40 ps before the mean.
-- The ECO stage has real work and routes it to 0 markers. Routing only the changed nets did not
-  converge (729 markers after two iterations), so the stage routes every net again once it has
-  changed cells (runs/hold-margin-and-eco.rst).
-
-Open, with its figure in signoff/pending:
-
-- Hold misses by 1.4 ps at FF on one scan path (g_outer[0].u_siso/fwd_gamma[24] to fwd_gamma[25]/SI),
-  in func and shift mode. The ECO stage's full detailed route moved single endpoints by up to 22.1 ps,
-  more than the 5 ps of extra margin that it allowed for (runs/final-run.rst). No run after it has
-  repaired that path.
+Known weaknesses, listed rather than fixed: routing only the changed nets in the ECO stage did not
+converge, so the stage routes every net again (73 min); the difference between the project's and
+sign-off's input hold figure above; the mutant survivors in doc/verification.rst.

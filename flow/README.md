@@ -18,7 +18,7 @@ database) changes. All sizes, margins and layer choices are in `flow/settings.tc
 | `make early` | `signoff run --early` on `placed.odb` | `build/signoff/tdec.early` | 2 min |
 | `make cts` | clock tree, clock slew repair, SRAM clock chains, scan order, repair | `cts.odb` | 5.5 min |
 | `make route` | pin access, global route, repair, detailed route | `route.odb`, `reports/route/` | 77 min on 10 threads |
-| `make eco` | extraction, clock slew, port register skew and hold repair on extracted parasitics, detailed routing of every net once a cell changed, extraction | `eco.odb`, `reports/eco/` | 4.5 min with nothing to repair, 73 min with a full detailed route (run p1 final) |
+| `make eco` | extraction, clock slew, port register skew and hold repair on extracted parasitics, detailed routing of every net once a cell changed, extraction | `eco.odb`, `reports/eco/` | 4.5 min with nothing to repair, 69 to 73 min with a full detailed route (runs p1 final and p1 release, 10 threads) |
 | `make final` | fill, final checks, netlist, DEF and GDS | `final.odb`, `final.v`, `final.gds` | 3 min |
 | `make views` | abstract, Liberty at SS, TT and FF, SPEF, netlists, pin order, standalone SDC per mode and corner | `views/` | 10 min |
 | `make check-views` | the abstract's M7 bands, east/west pins, standalone SDC, and the models against the block | pass or fail | |
@@ -174,9 +174,10 @@ wires. On those parasitics `flow/eco.tcl` splits every leaf clock net whose regi
 above 55 ps at SS (the far half of the pins behind a new buffer; the global router leaves leaf clock
 nets on M2 and M3, where the placement estimate misjudges them by up to 19 ps), puts a buffer ahead of
 each port register clocked more than 40 ps before the mean register arrival, and repairs hold below
-5 ps, with 10 ps more at the registers on new clock nets, which have no parasitics yet. New cells are
+5 ps, with 25 ps more at the registers on new clock nets, whose clock wires have no parasitics yet. New cells are
 legalised with a free site on either side and every routed cell locked. When it has changed anything,
-every net is routed again from its global-route guides, and hold takes 5 ps more margin for that:
+every net is routed again from its global-route guides, and hold takes 10 ps more margin for that
+(both margins from the shifts measured per capture clock net in run p1 final):
 routing only the nets of the new cells left metal spacing markers on M1 and M2 that the router did not
 reduce (runs/hold-margin-and-eco.rst). When the router stops on a pin without access points
 (DRT-1231), `flow/eco_rounds.sh` runs the session again from the routed database, at most three times. The result is extracted once more for its report. `flow/finish.tcl` places plain fillers of each
