@@ -263,5 +263,6 @@ Nothing is open in sign-off. The smallest margin in the block is +1.4 ps of hold
 from ``id[0]`` to ``u_bus_in/symbol_first`` (sign-off, run p1 release, in both modes). The strap is tied
 at the top and does not switch in use. The flow's own extraction timed the same path at +16.2 ps; the
 difference is the register that each picks as the reference of the input budget with one corner or two
-loaded (sign-off and the written SDC at FF count from ``u_loader/g_pack[2].symbol[12]``), which we have
-not traced further.
+loaded: sign-off and the written SDC at FF count from ``u_loader/g_pack[2].symbol[12]`` (158.8 ps at FF),
+the flow from ``g_outer[1].u_siso/beta_out[2]`` (173.6 ps at FF). The written SDCs carry sign-off's
+reference, so a top that times the copy with them sees the sign-off figure.

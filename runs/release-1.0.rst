@@ -124,11 +124,17 @@ Hold at FF in func and shift, +1.4 ps, an input path from the ID strap::
       0.2378   data required time
       0.0014   slack (MET)
 
-The project's extraction timed this endpoint at +16.2 ps after the ECO stage. The flow reads the input
-budget from the mean register clock arrival with the slow and fast corners loaded together, and
-sign-off with one corner loaded; we take the difference to be the reference that each picks, and have
-not traced it further. The pin is a strap tied at the top, so the path does not switch in use, but
-the margin of 1.4 ps is the smallest in the block. Hold at SS and TT: +17.6 and +18.1 ps.
+The project's extraction timed this endpoint at +16.2 ps after the ECO stage. Both count the input
+budget from the register whose clock arrival lies nearest the mean arrival, which the sign-off
+command's SDC helper picks over the corners loaded. The flow loads the slow and fast corners together
+and picks ``g_outer[1].u_siso/beta_out[2]``, clocked at 173.6 ps at FF; sign-off loads one corner and at
+FF picks ``u_loader/g_pack[2].symbol[12]``, clocked at 158.8 ps. The data path is the same in both
+(80.5 and 80.4 ps from the reference to the D pin), so the flow's hold figure for inputs at FF is
+14.8 ps too high, and its hold repair did not see the path as short. Read on run p1 release's final
+database with the flow's constraints and the ECO stage's extraction (``report_checks -corner fast``).
+The pin is a strap tied at the top, so the path does not switch in use, but the margin of 1.4 ps is
+the smallest in the block. A flow that repairs input hold with the fast corner's own reference would
+close this gap; the flow does not do that yet. Hold at SS and TT: +17.6 and +18.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -202,4 +208,5 @@ Open
 
 Nothing is open in signoff/pending. What rests on estimates is listed in doc/integration.rst (SRAM
 timing views, SRAM power budgets). The input hold margin above (+1.4 ps at FF) is the smallest figure
-in the block, and its difference from the project's extraction is not traced.
+in the block; the flow reads it 14.8 ps higher, because it counts the input budget from another
+register with two corners loaded (above).

@@ -114,7 +114,8 @@ record is runs/release-1.0.rst.
 - Open: nothing in signoff/pending. Figures on SRAM paths, SRAM clock pins, power and drop are
   estimates (typical-only SRAM views, SRAM power from the specification's budgets). The smallest
   margin is +1.4 ps of hold at FF on the input path from `id[0]`, which the project's own extraction
-  timed at +16.2 ps; the difference is not traced.
+  timed at +16.2 ps: with two corners loaded, the flow counts input budgets from a register clocked
+  14.8 ps later at FF than the one that sign-off picks with one corner (runs/release-1.0.rst).
 - Hand-off set: `make final` builds the GDS (build/flow/p1/final.gds) and `make views` the rest into
   build/flow/p1/views, from the final database: LEF abstract, netlists for timing and for LVS, SPEF, Liberty at SS, TT and FF, standalone SDC for `func`
   and `shift` at each corner, and the pin order; `make check-views check-views-fault` checks them.
@@ -137,5 +138,5 @@ them, measured per capture clock net with `scripts/hold_shift.py` (runs/hold-mar
 at a cost of 1,450 hold buffers and 17.3 ps of setup at SS.
 
 Known weaknesses, listed rather than fixed: routing only the changed nets in the ECO stage did not
-converge, so the stage routes every net again (73 min); the difference between the project's and
-sign-off's input hold figure above; the mutant survivors in doc/verification.rst.
+converge, so the stage routes every net again (73 min); the flow times input hold at FF from a later
+reference than sign-off (14.8 ps), so it does not repair short input paths there; the mutant survivors in doc/verification.rst.
