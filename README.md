@@ -60,8 +60,8 @@ coverage and mutants, the four-state reset simulation, the flow from synthesis t
 floorplan and scan check, the SLVT share, the scan flush of every chain, the hold-shift classing, each of the project's own checks
 on a deliberately bad input, and `signoff run --early` on the placed database. It ends with
 `N passed, N failed`. CI runs `.ci/run`, which installs what the checks need and calls it. A dry run of
-`.ci/run` on a clean clone of commit 8953bbf with an empty HOME and 4 threads passed 15 of 15 checks in
-22 minutes.
+`.ci/run` on a clean clone of commit 5211e50 with an empty HOME and 4 threads passed 15 of 15 checks in
+21 minutes.
 
 ## Tools
 
