@@ -57,6 +57,12 @@ new clock nets and for the full detailed route, set from the figures of run p1 f
 ``make signoff`` took 2 h 2 min (7,295 s) from the extraction of the routed database; with the stages
 before it, a rebuild from an empty build folder takes about 3 h 35 min on 10 threads.
 
+To show that the kept stages rebuild from committed files, ``make route THREADS=10`` then ran on a
+fresh clone of commit 5211e50 (the same flow, constraints and RTL as deca53c) with an empty build
+folder, in 1 h 38 min. Every stage hash up to routing equalled the kept build's, the route log's
+slack and marker lines were the same, and its ``route.odb`` was byte for byte the one that the release
+run started from. The ECO stage onward was not run again on that clone.
+
 ECO stage
 ---------
 

@@ -105,7 +105,8 @@ stays out of CI. The block has one level, so there is no flat timing across leve
 Release 1.0 is the block of run p1 release, `make signoff THREADS=10` on a clean clone at commit
 deca53c (RTL of commit 0d13d4e). The stages up to routing came from the rebuild of run p1 final on an
 empty build folder (commit 5dbb4b8), kept by their content hashes since their inputs are unchanged;
-the run built the ECO stage onward. Nothing that builds the design has changed after deca53c. The
+the run built the ECO stage onward. A later rebuild to routing from an empty build folder at commit
+5211e50 gave a byte-identical routed database. Nothing that builds the design has changed after deca53c. The
 record is runs/release-1.0.rst.
 
 - Signed off: SIGNOFF PASS, 29 checks passed (not applicable, with the command's reasons: frozen,
