@@ -273,3 +273,14 @@ standard cell but taps.
      - 60,986
      - 9,417.8
      - release-1.0, hold-margin-and-eco
+   * - p1 rebuild to routing (empty build folder)
+     - 5211e50
+     - detailed route; routed database byte-identical to the one p1 release started from
+     - +51.5 (global route)
+     - 0
+     - +14.9 (global route)
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+     - release-1.0

@@ -96,7 +96,8 @@ rebuilds the block from a clean checkout to GDS, writes and checks the hand-off 
 clock insertion and SRAM lead on the routed database, SLVT share, floorplan and pins, and the static
 drop against the block's 1% budget. The view checks run beside the sign-off run. Stages are rebuilt
 when the content of their inputs changes. From an empty build folder it takes about 3 h 35 min on 10
-threads (route stage 80 min, ECO stage 73 min with a full detailed route; runs/release-1.0.rst), so it
+threads (route stage 80 min in run p1 final at commit 5dbb4b8, ECO stage 73 min with a full detailed
+route in run p1 release at commit deca53c; runs/release-1.0.rst), so it
 stays out of CI. The block has one level, so there is no flat timing across levels to run;
 `scripts/abutment_hold.tcl` times two abutted copies flat for the hold margin between them.
 
@@ -114,8 +115,8 @@ record is runs/release-1.0.rst.
   also ended in SIGNOFF PASS, 29 passed. The project's own scripts 6 of 6 and every view check with its fault test pass.
 - Open: nothing in signoff/pending. Figures on SRAM paths, SRAM clock pins, power and drop are
   estimates (typical-only SRAM views, SRAM power from the specification's budgets). The smallest
-  margin is +1.4 ps of hold at FF on the input path from `id[0]`, which the project's own extraction
-  timed at +16.2 ps: with two corners loaded, the flow counts input budgets from a register clocked
+  margin is +1.4 ps of hold at FF on the input path from `id[0]` (sign-off, run p1 release, deca53c),
+  which the project's own extraction of the same database timed at +16.2 ps: with two corners loaded, the flow counts input budgets from a register clocked
   14.8 ps later at FF than the one that sign-off picks with one corner (runs/release-1.0.rst).
 - Hand-off set: `make final` builds the GDS (build/flow/p1/final.gds) and `make views` the rest into
   build/flow/p1/views, from the final database: LEF abstract, netlists for timing and for LVS, SPEF, Liberty at SS, TT and FF, standalone SDC for `func`
@@ -132,12 +133,12 @@ and filled GDS, the hand-off views with standalone SDC and their checks, integra
 
 Fixed in run p1 release (commit deca53c), against run p1 final (commit 7059da5): the worst hold at FF
 was -1.4 ps on one scan path before and is +1.4 ps now, on an input path; that scan path reads +36.2 ps
-on the project's extraction. The misses came from registers that the ECO stage moves behind
+on the project's extraction (run p1 release). The misses came from registers that the ECO stage moves behind
 new clock buffers, whose clock wires had no parasitics when hold was repaired (up to 21.4 ps short),
-and from the stage's full detailed route (up to 12.4 ps). The stage now allows 25 ps and 10 ps for
+and from the stage's full detailed route (up to 12.4 ps), both measured on run p1 final (7059da5). The stage now allows 25 ps and 10 ps for
 them, measured per capture clock net with `scripts/hold_shift.py` (runs/hold-margin-and-eco.rst),
-at a cost of 1,450 hold buffers and 17.3 ps of setup at SS.
+at a cost of 1,450 hold buffers and 17.3 ps of setup at SS (run p1 release against run p1 final).
 
 Known weaknesses, listed rather than fixed: routing only the changed nets in the ECO stage did not
-converge, so the stage routes every net again (73 min); the flow times input hold at FF from a later
+converge, so the stage routes every net again (73 min in run p1 release); the flow times input hold at FF from a later
 reference than sign-off (14.8 ps), so it does not repair short input paths there; the mutant survivors in doc/verification.rst.
