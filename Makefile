@@ -140,14 +140,37 @@ test:
 # BACK END AND WHOLE SIGN-OFF
 # Rebuilds from the RTL to GDS, then runs the sign-off command and the project's own scripts. It
 # takes hours, so it stays out of the landing checks.
+# The patched copy of release 1.1 has no eco/ of its own.
+ifneq ($(wildcard eco/eco.mk),)
+include eco/eco.mk
+endif
+ifneq ($(TAG),-eco)
 include flow/backend.mk
+endif
 include flow/views.mk
 
 # The view checks and the sign-off run read the same final database and nothing that the other
-# writes, so they run side by side, the view checks on 4 threads.
-.PHONY: signoff
+# writes, so they run side by side, the view checks on 4 threads. Release 1.1 is built on the release
+# 1.0 database while release 1.0 is signed off, each on half of the threads, and is signed off after.
+HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+.PHONY: signoff signoff-release signoff-eco
 signoff:
 	$(MAKE) final views THREADS=$(THREADS)
+	$(MAKE) eco-copy
+	@mkdir -p build/eco
+	status=0; \
+	  { $(MAKE) eco-synth THREADS=$(HALF_THREADS) && $(MAKE) eco-final views TAG=-eco THREADS=$(HALF_THREADS); \
+	    echo $$? > build/eco/build.status; } > build/eco/build.log 2>&1 & \
+	  $(MAKE) signoff-release THREADS=$(HALF_THREADS) || status=1; \
+	  wait; \
+	  cat build/eco/build.log; \
+	  [ "$$(cat build/eco/build.status)" = 0 ] || { echo "release 1.1 build failed"; exit 1; }; \
+	  $(MAKE) signoff-eco TAG=-eco THREADS=$(THREADS) || status=1; \
+	  exit $$status
+
+# RELEASE 1.0
+signoff-release:
 	status=0; \
 	  { $(MAKE) check-views check-views-fault THREADS=4 > $(BUILD)/logs/check_views.log 2>&1; \
 	    echo $$? > $(BUILD)/logs/check_views.status; } & \
@@ -157,4 +180,18 @@ signoff:
 	  [ "$$(cat $(BUILD)/logs/check_views.status)" = 0 ] || { echo "view checks failed"; status=1; }; \
 	  THREADS=$(THREADS) bash scripts/signoff_own.sh $(BUILD)/final.odb build/signoff/tdec/report.json \
 	    $(BUILD)/scan.odb || status=1; \
+	  exit $$status
+
+# RELEASE 1.1
+# The project's own scripts run in the patched copy, so that the four-state run reads the patched RTL.
+signoff-eco:
+	status=0; \
+	  { $(MAKE) check-views check-views-fault TAG=-eco THREADS=4 > $(BUILD)/logs/check_views.log 2>&1; \
+	    echo $$? > $(BUILD)/logs/check_views.status; } & \
+	  signoff run signoff/tdec-eco.toml -j $(THREADS) || status=1; \
+	  wait; \
+	  cat $(BUILD)/logs/check_views.log; \
+	  [ "$$(cat $(BUILD)/logs/check_views.status)" = 0 ] || { echo "view checks failed"; status=1; }; \
+	  cd $(ECO_SRC) && THREADS=$(THREADS) bash scripts/signoff_own.sh $(CURDIR)/$(BUILD)/final.odb \
+	    $(CURDIR)/build/signoff/tdec-eco/report.json $(CURDIR)/$(RELEASE)/scan.odb || status=1; \
 	  exit $$status

@@ -116,3 +116,62 @@ each row names the test or run that covers it.
        changes only at the end of the half-iteration.
      - Frames chosen by the model for which the wrong rule changes the decoded words, in bench runs
        ``short`` and ``workload``.
+
+Release 1.1 change review
+-------------------------
+
+The frame status of release 1.1 was reviewed before work on it started, from the requirements, both
+specifications and the released RTL. The review found two faults of medium severity and two minor ones, and
+confirmed that a discard and a full frame never fall in one cycle and that, without a reset, every frame
+is either delivered or counted once. Every fault below is fixed in the specifications, and each row names
+the run that covers it. Bench runs ``discard`` (one discard of each of the three kinds) and ``saturate``
+(the count held at 63, then restarted from 0) cover the rest of the definition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - medium
+     - Frames were discarded, then a reset abandoned frame n, and frame n+1 left with a count of 0. The
+       status was defined to cover every discard between delivered frames, which a reset breaks.
+     - The status covers the discards between delivered frames only without a reset. A reset clears the
+       count, and neither the discards before it nor the frames it abandons are reported, because the
+       controller that resets a copy knows that its frames in flight are lost.
+     - Bench run ``restart`` (three discards, a frame, two more discards, a reset in that frame's decode,
+       then a full frame whose count of 1 holds only the discard after the reset).
+   * - E2
+     - medium
+     - With the outbound bus held busy from the west, frame n's buffer was freed, reloaded with frame n+2
+       at a new iteration count and full again while word 78 of frame n still waited. A status kept only
+       for each buffer would have sent frame n+2's status with frame n's words.
+     - The status of the frame being read is copied from its buffer when readback starts and goes into the
+       word register with the last word. The new state (count, a status for each buffer and the leaving
+       frame's status, 36 flops) is named, and its flops are held to the block's scan and clock tree
+       targets.
+     - Bench run ``hold`` (a control word changes the iteration count between frames while the west holds
+       the bus from word 76 of frame n until n's buffer is full again, with (iterations, discarded) of
+       (1, 1), (2, 0) and (2, 2)). ``scripts/scan_flush.sh`` on the ECO netlist and the project's clock
+       script on the ECO database.
+   * - E3
+     - low
+     - The overrun discard was described as decision words not yet read. With every decision word read but
+       the second lane's last read not yet granted, the interface table discards the loading frame and the
+       description did not.
+     - The status definition takes the table's own condition (symbol 5(256 - 20/P) + 4 taken before the
+       last decision read is granted).
+     - Bench run ``drain``, whose frame after the collision is now checked whole with a discarded count
+       of 1.
+   * - E4
+     - low
+     - A discard was counted in the first cycle after reset, which cannot happen. Both buffers are free
+       then, so a first symbol starts a frame.
+     - A first symbol in the first cycle after reset starts a frame, and one in the next cycle discards it
+       and counts 1.
+     - Bench run ``restart`` (first symbols in the first two cycles after reset, then a full frame with a
+       count of 1).

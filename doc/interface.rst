@@ -187,14 +187,65 @@ Outbound bus
      - valid
 
 A decoded frame leaves as 79 words that carry u(0) to u(2517) in order. Words 0 to 77 hold 32 bits each,
-and word 78, the only one with bit 36 set, holds u(2496) to u(2517) in bits 21:0, with bits 31:22 at 0.
-Frames leave in the order they were decoded, and the words of one frame never interleave with another
-frame's words from the same copy.
+and word 78, the only one with bit 36 set, holds u(2496) to u(2517) in bits 21:0 and the frame status in
+bits 31:22 (see Frame status). Frames leave in the order they were decoded, and the words of one frame never
+interleave with another frame's words from the same copy.
 
 ``ob_e`` is ``ob_w`` delayed by exactly 2 cycles whenever that word was valid. When it was not valid (an
 idle slot) and the copy has a word waiting, the copy puts its word in that slot instead. Otherwise the idle
 word passes unchanged. The copy never delays or drops a valid word from the west, so its own words wait for
 idle slots as long as the west keeps the bus busy.
+
+Frame status
+------------
+
+From release 1.1, word 78 tells how many iterations the frame was decoded with and how many frames the copy
+discarded before it. Release 1.0 sends bits 31:22 of word 78 at 0, and words 0 to 77 are the same in both
+releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 21:0
+     - decoded bits
+     - u(2496) to u(2517)
+   * - 25:22
+     - iterations
+     - 1 to 15, the iteration count in force at the frame's first symbol (a control word of 0 is taken
+       as 1)
+   * - 31:26
+     - discarded
+     - 0 to 63, the frames discarded after the previous frame became full (or after the end of reset)
+       and up to this frame becoming full
+   * - 35:32, 36, 37
+     - channel, last, valid
+     - as in every word, with bit 36 at 1
+
+A frame becomes full in the cycle in which its 1,260th symbol is taken. The copy keeps a running count of
+discarded frames, which saturates at 63. In the cycle in which a frame becomes full, the count is captured
+as that frame's discarded field and starts again from 0. At most one transfer is taken a cycle, so a discard
+and a full frame never fall in the same cycle.
+
+Three rows of the table of frame events (see Frames) lose a frame, and each counts one discard under the
+conditions given there:
+
+- a first symbol while a frame is loading (the loading frame is lost)
+- a first symbol with no buffer free and no frame loading (the new frame is lost)
+- a loading frame that takes symbol 5(256 - 20/P) + 4 before the output unit has been granted its last
+  read of decisions from that buffer (the loading frame is lost)
+
+Symbols ignored while no frame is loading belong to no frame and count nothing.
+
+Without a reset, every full frame is decoded and leaves whole, so the status of frame n covers the discards
+between the delivered frames n-1 and n, in delivery order.
+
+A reset sets the count to 0, as it restores the configuration. Discards before the reset and frames
+abandoned by it are not reported, because the controller that resets a copy knows that its frames in flight
+are lost. Both buffers are free in the first cycle after reset and a transfer in that cycle is taken, so a
+first symbol there starts a frame. A first symbol in the next cycle discards that frame and counts 1.
 
 Reset
 -----

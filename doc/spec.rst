@@ -376,6 +376,8 @@ Units and pipeline
      - frame, iteration, half-iteration and window sequencing
    * - ``tdec_output``
      - reads decisions back in frame order and merges words onto the outbound bus
+   * - ``tdec_frame_status``
+     - discard count and the status of each frame for word 78 (release 1.1)
    * - wrappers
      - ``tdec_sram_256x256``, ``tdec_sram_64x256``, ``tdec_regfile_128x64``, ``tdec_clock_gate``
 
@@ -389,6 +391,47 @@ Every SISO, and each wide register group of the interface units, is clocked thro
 ``tdec_clock_gate``, an integrated clock gate whose test enable is ``scan_en``. The internal reset is ORed
 into every gate's enable, and the valid bits of every SISO pipeline are reset, so that no write enable is
 frozen behind a closed gate.
+
+Frame status
+------------
+
+Release 1.1 puts a frame status in bits 31:22 of word 78, which release 1.0 sends as 0 (see the interface
+specification, Frame status). It is made as a functional ECO on the routed release 1.0 database, with no
+change to the ports, the frame timing or the throughput. The release 1.0 RTL stays frozen, and make applies
+the change, one patch in eco/, to a copy under build/.
+
+The state lives in ``tdec_frame_status``. The loader gives it a discard pulse for any of the three discard
+rows, a full pulse for each buffer, and the buffer of each readback with ``readback_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - loaded
+   * - running discard count
+     - 6
+     - up by 1 at each discard, held at 63, cleared by reset and in the cycle a frame becomes full
+   * - status of buffer 0 and of buffer 1
+     - 10 each
+     - the count and the buffer's iteration count from ``tdec_config``, when the buffer's frame becomes full
+   * - status of the frame being read
+     - 10
+     - the status of the buffer that the loader names, at readback start
+
+These 36 flops are on the ungated ``clk`` with enables, so the ECO adds no clock gate to the tree. Like every
+other flop they are scan flops on the 8 chains. Only the count has a reset. A buffer's status is written when
+its frame becomes full and the readback status at readback start, both after the last reset and before they
+are used. An assertion flags a discard and a full pulse in one cycle.
+
+The status travels with the frame's words rather than staying with its buffer. A buffer is freed at the
+end of its decoding, and it can be reloaded and even full again while its frame's last word still waits for
+an idle slot. The status is therefore copied when the frame's readback starts. Up to that point the
+buffer's own status cannot change, because the overrun rule discards a frame that takes symbol
+5(256 - 20/P) + 4 of the buffer before the last decision read has been granted. The output unit puts the
+copied status into bits 31:22 of the word register as it pops the frame's last word. The next readback,
+which replaces the copy, starts only after ``readback_done``, which follows that pop, and the word register
+holds the status until the word leaves.
 
 Clocks, reset and test
 ----------------------

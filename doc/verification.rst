@@ -12,11 +12,19 @@ Reference model
 - ``python3 model/test_model.py`` checks the interleaver facts, the encoder bit order, a noiseless round
   trip, the output word layout, and a second, loop-by-loop decoder written separately from the
   specification against the main one at P = 1 and 2. It was seen to fail on a flipped expected word.
+- For release 1.1, ``model/test_model.py`` also checks the layout of word 78 and the range of its status
+  fields, and the model's frame counter on a frame without discards, a control word of 0, each of the three
+  discard rows (the overrun at symbol 1,184 at P = 1 and 1,234 at P = 2), saturation at 63 followed by a
+  restart from 0, and a reset.
 - Every modulo recursion runs beside an unbounded one, and the model stops if a modulo comparison ever
   disagrees or a relative metric overflows its width. No case frame and no error-rate run tripped it, nor
   did a sweep of extreme tables, signal levels from 0.5 to 8 photons and background from 0 to 3.
 - ``python3 model/gen_cases.py --check`` regenerates tests/cases/ and compares it byte for byte. It was
   seen to fail on one changed symbol.
+- ``model/gen_cases.py`` also writes ``tests/cases/status_RUN.hex`` for every bench run. It lists the frames
+  that become full in the run, in order, each as frame << 12 | bits 31:22 of its word 78, and
+  ``status.txt`` gives the same in readable form. The script drives each run's frame events through the
+  model's frame counter, and ``--check`` covers these files too.
 
 Testbench runs
 --------------
@@ -44,19 +52,72 @@ Testbench runs
      - third and fourth frames with no free buffer are discarded and a later frame is taken (S3)
    * - ``drain``
      - the outbound bus kept busy from the west during a drain while the next frame streams in, then the
-       loader reaching undrained decision words (R1)
+       loader reaching undrained decision words (R1), with the frame after the collision reporting 1 (E3)
    * - ``backtoback``
      - pairs of frames on which a decoder that did not start each frame afresh gives other words (R3)
+   * - ``discard``
+     - one discard of each of the three kinds (a first symbol while loading, a first symbol with no buffer
+       free, an overrun while the west holds the bus), each counted in the next full frame
+   * - ``saturate``
+     - 70 first symbols on consecutive cycles before a full frame, which reports 63, then two discards and a
+       frame that reports 2
+   * - ``restart``
+     - three discards, a frame, two more discards and a reset in that frame's decode, then first symbols in
+       the first two cycles after reset and a 12-iteration frame that reports 1 (E1, E4)
+   * - ``hold``
+     - a control word changes the iteration count between frames while the west holds the bus from word 76
+       of frame n until n's buffer is full again, with (iterations, discarded) of (1, 1), (2, 0) and
+       (2, 2) (E2)
 
 Every run checks continuously that ``ib_e`` is ``ib_w`` delayed by exactly 2 cycles, that every valid
 ``ob_w`` word leaves unchanged 2 cycles later, that idle slots carry either the idle word or one of this
 copy's words, that this copy's frames are whole, in order and equal to the model's words, and that each
-frame finishes within the decode-time bounds of the interface specification. A watchdog ends a hung run.
-The runs take about 3.5 s of simulation together. The same runs at P = 2 (``tb/run.sh -p 2``, outside
-sign-off) all pass, with 17,253 cycles a frame in the workload.
+frame finishes within the decode-time bounds of the interface specification. Word 78 is compared whole,
+all 38 bits, with the model's decoded bits and the run's status list, and the frames that become full must
+be those of the list, in order. A watchdog ends a hung run. With 12 runs the bench is at the limit of the
+sign-off command.
+
+In release 1.0 the eight runs took about 3.5 s of simulation together, and the same runs at P = 2
+(``tb/run.sh -p 2``, outside sign-off) all passed, with 17,253 cycles a frame in the workload.
 
 The bench was seen to fail on 15 faults injected one at a time into a behavioural stand-in of the block,
 before the RTL existed.
+
+Frame status runs
+-----------------
+
+The release 1.1 runs were made in a working copy, with ``signoff run`` limited to ``--only design,bench``
+on the patched copy, and with ``tb/run.sh -p 2`` for P = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - frozen release 1.0
+     - all 12 runs fail, each only on word 78
+   * - patched, release 1.1
+     - all 12 runs pass at P = 1 and P = 2
+
+Each of these faults, injected alone into the patched RTL, was seen to fail the runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail
+   * - count wraps instead of saturating
+     - ``saturate``
+   * - reset does not clear the count
+     - ``restart``
+   * - status read from the buffer when word 78 leaves
+     - ``hold``
+   * - overrun not counted
+     - ``discard``, ``drain``
+   * - blocked first symbol not counted
+     - ``discard``, ``overrun``
+
+The four-state, mutant and coverage figures below are those of release 1.0.
 
 Four-state simulation
 ---------------------
@@ -113,3 +174,9 @@ Known weaknesses
   ``overrun`` run uses the same situation at 1 and 2 iterations.
 - P = 2 relies on the extrinsic banks returning unwritten fields of a word that is written in the same
   cycle, which only the project's model of the macro provides.
+- The frame events of each run are written both in ``model/gen_cases.py`` and in the bench, so a discard
+  changed in only one of them shows only as a word-78 mismatch.
+- The ``hold`` run starts holding the bus after 76 words, a value taken from the output unit's read-ahead.
+  Its scenario checks would flag a change in the read-ahead.
+- The E4 frame of ``restart`` decodes at 12 iterations, because a first symbol in the first cycle after
+  reset leaves no cycle for a control word.
