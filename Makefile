@@ -150,23 +150,23 @@ endif
 include flow/views.mk
 
 # The view checks and the sign-off run read the same final database and nothing that the other
-# writes, so they run side by side, the view checks on 4 threads. Release 1.1 is built on the release
-# 1.0 database while release 1.0 is signed off, each on half of the threads, and is signed off after.
+# writes, so they run side by side, the view checks on 4 threads. Release 1.0 is signed off while
+# release 1.1 is built on its database and signed off, each on half of the threads.
 HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 .PHONY: signoff signoff-release signoff-eco
 signoff:
 	$(MAKE) final views THREADS=$(THREADS)
 	$(MAKE) eco-copy
-	@mkdir -p build/eco
 	status=0; \
-	  { $(MAKE) eco-synth THREADS=$(HALF_THREADS) && $(MAKE) eco-final views TAG=-eco THREADS=$(HALF_THREADS); \
-	    echo $$? > build/eco/build.status; } > build/eco/build.log 2>&1 & \
-	  $(MAKE) signoff-release THREADS=$(HALF_THREADS) || status=1; \
+	  { $(MAKE) signoff-release THREADS=$(HALF_THREADS); echo $$? > $(BUILD)/logs/signoff_release.status; } \
+	    > $(BUILD)/logs/signoff_release.log 2>&1 & \
+	  { $(MAKE) eco-synth THREADS=$(HALF_THREADS) && $(MAKE) eco-final views TAG=-eco THREADS=$(HALF_THREADS) \
+	    && $(MAKE) signoff-eco TAG=-eco THREADS=$(HALF_THREADS); } || status=1; \
 	  wait; \
-	  cat build/eco/build.log; \
-	  [ "$$(cat build/eco/build.status)" = 0 ] || { echo "release 1.1 build failed"; exit 1; }; \
-	  $(MAKE) signoff-eco TAG=-eco THREADS=$(THREADS) || status=1; \
+	  echo "== release 1.0"; \
+	  cat $(BUILD)/logs/signoff_release.log; \
+	  [ "$$(cat $(BUILD)/logs/signoff_release.status)" = 0 ] || status=1; \
 	  exit $$status
 
 # RELEASE 1.0
