@@ -179,9 +179,13 @@ supply to the M9 pins of every copy (design review, R8). The block had 0.54% on 
 65.4 mW (sign-off ``ir``, run p1 release), an estimate for the reason below. The block grid under M9 has M8 straps at the same
 pitch, M5 and M6 straps at 2.7 um and via stacks on M7 only in the gaps between the reserved bands.
 
-A copy draws 65.4 mW at the workload (same run), so a row of sixteen draws about 1.05 W. The figure is an
-estimate, because the eight SRAMs enter with the specification's budgets of 2.5 mW for each frame buffer
-and 1.5 mW for each other SRAM, 14 mW in all.
+The sign-off power check reports 65.4 mW for a copy at the workload (same run), but that figure counts
+the SRAMs twice. It holds the power of the kit's SRAM models (30.2 mW for the eight macros, listed per
+instance in the check's power report) and adds the specification's budgets on top (2.5 mW for each frame
+buffer and 1.5 mW for each other SRAM, 14.0 mW in all). Under the specification's assumption, with the kit
+models' SRAM power taken out, a copy draws 35.2 mW and a row of sixteen about 0.56 W. This is the
+project's power figure, and it is an estimate because the SRAM power is a budget. The drop above stays
+signed off at the larger figure, which only makes it conservative.
 
 Reserved M7 bands
 -----------------
