@@ -219,7 +219,6 @@ proc limit_to_patch {released} {
   }
   set_false_path -to $others
   utl::info FLW 737 "eco: $patch endpoints of the patch repaired, [llength $others] of released logic left out"
-  return $others
 }
 
 proc release_held {} {
@@ -231,12 +230,108 @@ proc release_held {} {
   }
 }
 
+# A wire of another net on M1 to M3 over a new cell blocks access to its pins, and the router does not
+# move the wires of nets that it is not routing (1,772 markers after the first iteration, mostly on M2,
+# when only the changed nets were routed). Such nets are routed again as well.
+proc nets_over_cells {cells} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin [expr {round(0.1 * $dbu)}]
+  set bin [expr {2 * $dbu}]
+  set bins [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $area x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend bins $bx,$by $area
+      }
+    }
+  }
+  set layers {M1 M2 M3}
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    $decoder begin $wire
+    set layer ""
+    set previous {}
+    set hit 0
+    while {!$hit} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+          $odb::dbWireDecoder_VWIRE]} {
+        set layer [[$decoder getLayer] getName]
+        set previous {}
+        continue
+      }
+      if {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set layer [[$decoder getLayer] getName]
+        continue
+      }
+      if {$layer ni $layers} {
+        continue
+      }
+      if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        lassign [$decoder getPoint] x y
+        if {[llength $previous]} {
+          lassign $previous px py
+          set shape [list [expr {min($x, $px)}] [expr {min($y, $py)}] [expr {max($x, $px)}] [expr {max($y, $py)}]]
+        } else {
+          set shape [list $x $y $x $y]
+        }
+        set previous [list $x $y]
+      } else {
+        continue
+      }
+      lassign $shape sx0 sy0 sx1 sy1
+      for {set bx [expr {$sx0 / $bin}]} {$bx <= $sx1 / $bin && !$hit} {incr bx} {
+        for {set by [expr {$sy0 / $bin}]} {$by <= $sy1 / $bin && !$hit} {incr by} {
+          if {![dict exists $bins $bx,$by]} {
+            continue
+          }
+          foreach area [dict get $bins $bx,$by] {
+            lassign $area x0 y0 x1 y1
+            if {$sx0 <= $x1 && $sx1 >= $x0 && $sy0 <= $y1 && $sy1 >= $y0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # ROUTING OF CHANGED NETS
 # Called between global_route -start_incremental and -end_incremental. The wires of every net whose
 # pins changed or moved are removed, and so are those of nets that the router found without an access
 # point in an earlier session (DRT-1231, listed in ECO_PINS by flow/eco_rounds.sh).
 proc remove_changed_wires {before} {
   set nets [changed_nets $before]
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![string match FILLER* [lindex $place 0]]
+        && (![dict exists $before insts $name] || [dict get $before insts $name] ne $place)} {
+      lappend cells $inst
+    }
+  }
+  set crossing [nets_over_cells $cells]
+  utl::info FLW 739 "eco: [llength $crossing] nets cross [llength $cells] new or changed cells on M1 to M3"
+  lappend nets {*}$crossing
   if {[file exists $::env(ECO_PINS)]} {
     set list [open $::env(ECO_PINS)]
     foreach name [lsort -unique [split [string trim [read $list]] \n]] {
@@ -258,26 +353,66 @@ proc remove_changed_wires {before} {
   return $nets
 }
 
-proc detailed_route_changed {reports} {
-  if {[catch {detailed_route -output_drc $reports/drc.rpt -droute_end_iter 40 -verbose 1} error]} {
-    if {![string match *DRT-1231* $error]} {
-      utl::error FLW 732 "eco: detailed route stopped: $error"
+# The router keeps the wires of the nets that it does not route, so a marker between a routed net and
+# a wire that stayed put cannot be mended in the same run. Each further round removes the wires of
+# every net named in a marker and routes again. Returns the nets added by these rounds.
+proc detailed_route_changed {prefix iterations} {
+  set rounds 3
+  set added {}
+  for {set round 1} {true} {incr round} {
+    set report ${prefix}_drc_$round.rpt
+    if {[catch {detailed_route -output_drc $report -droute_end_iter $iterations -drc_report_iter_step 1 -verbose 1} error]} {
+      if {![string match *DRT-1231* $error]} {
+        utl::error FLW 732 "eco: detailed route stopped: $error"
+      }
+      set log [open $::env(ECO_LOG)]
+      set found [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not} [read $log]]
+      close $log
+      if {![llength $found]} {
+        utl::error FLW 733 "eco: DRT-1231 without a pin name in $::env(ECO_LOG)"
+      }
+      set list [open $::env(ECO_PINS) a]
+      foreach {match pin} $found {
+        puts $list $pin
+      }
+      close $list
+      utl::warn FLW 734 "eco: detailed route stopped on a pin without access point, listed in $::env(ECO_PINS)"
+      exit 3
     }
-    set log [open $::env(ECO_LOG)]
-    set found [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not} [read $log]]
-    close $log
-    if {![llength $found]} {
-      utl::error FLW 733 "eco: DRT-1231 without a pin name in $::env(ECO_LOG)"
+    set markers [count_markers $report]
+    utl::info FLW 735 "eco: detailed route round $round, $markers violations"
+    if {$markers == 0 || $round == $rounds} {
+      return $added
     }
-    set list [open $::env(ECO_PINS) a]
-    foreach {match pin} $found {
-      puts $list $pin
+    set nets [marker_nets $report]
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
-    close $list
-    utl::warn FLW 734 "eco: detailed route stopped on a pin without access point, listed in $::env(ECO_PINS)"
-    exit 3
+    lappend added {*}$nets
+    utl::info FLW 738 "eco: [llength $nets] nets named in the markers of round $round are routed again"
   }
-  utl::info FLW 735 "eco: detailed route, [count_markers $reports/drc.rpt] violations"
+}
+
+proc marker_nets {report} {
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  close $file
+  lsort -unique $nets
 }
 
 # CHANGES AGAINST THE START

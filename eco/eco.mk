@@ -34,7 +34,7 @@ eco-synth: $(ECO_SYNTH)
 ifeq ($(TAG),-eco)
 ECO_REPORTS := $(BUILD)/reports/eco
 
-.PHONY: eco-final
+.PHONY: eco eco-final
 
 $(BUILD)/eco.hash: $(RELEASE)/final.odb $(ECO_SYNTH) eco/registers.tcl eco/cones.tcl eco/frame_status.tcl eco/common.tcl \
     eco/repair.tcl flow/eco_rounds.sh flow/extract.tcl flow/reporting.tcl $(KIT) constraints/flow.sdc FORCE
@@ -57,6 +57,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call stage,eco_extract_final,STAGE_IN=$@ SPEF_OUT=$(ECO_REPORTS)/eco.spef LABEL="after eco" \
 	  $(OPENROAD) flow/extract.tcl)
 	@grep -h "FLW-4\|FLW-7" $(BUILD)/logs/eco_*.log
+
+eco: $(BUILD)/eco.odb
 
 $(BUILD)/final.hash: $(BUILD)/eco.odb flow/finish.tcl flow/image.py $(KIT) FORCE
 	$(hash)

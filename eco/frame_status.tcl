@@ -146,7 +146,8 @@ utl::info FLW 720 [format "eco: %d new registers, %d new gates, %d gates removed
   [llength $new_flops] [llength $new_gates] [llength $removed]]
 
 # PLACEMENT
-# A new cell starts at the mean of the cells it connects to, and legalization moves only new cells.
+# A new cell starts at the mean of the cells it connects to over nets of up to 20 pins, so that the
+# reset and other wide nets do not pull it, and legalization moves only new cells.
 set new_cells [concat $new_flops $new_gates]
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $new_cells {
@@ -155,7 +156,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 20} {
         continue
       }
       foreach other [$net getITerms] {
@@ -183,8 +184,9 @@ legalize_new_cells $new_cells
 
 # CLOCK AND SCAN ENABLE
 # Each new flop joins the clock leaf net of the nearest released flop that is clocked by clk without a
-# clock gate, so it arrives with the registers around it. It takes its scan enable from the same
-# flop, whose net is a leaf of the scan_en buffer tree.
+# clock gate, so it arrives with the registers around it. A leaf net takes at most 3 new flops, to
+# keep its slew and the arrival of its registers. The new flop takes its scan enable from the same
+# released flop, whose net is a leaf of the scan_en buffer tree.
 set leaf_flops {}
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]
@@ -192,9 +194,15 @@ foreach inst [$block getInsts] {
     lappend leaf_flops $inst
   }
 }
+set added_flops [dict create]
 foreach inst $new_flops {
-  set nearest [nearest_inst $inst $leaf_flops]
+  set candidates [lmap flop $leaf_flops {
+    set net [[$flop findITerm CLK] getNet]
+    expr {[dict exists $added_flops [$net getName]] && [dict get $added_flops [$net getName]] >= 3 ? [continue] : $flop}
+  }]
+  set nearest [nearest_inst $inst $candidates]
   set leaf [[$nearest findITerm CLK] getNet]
+  dict incr added_flops [$leaf getName]
   [$inst findITerm CLK] connect $leaf
   [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
   utl::info FLW 721 "eco: [$inst getName] on [$leaf getName] beside [$nearest getName]"
@@ -230,7 +238,6 @@ estimate_parasitics -global_routing
 report_slack "eco placed"
 hold_released $released
 limit_to_patch $released
-repair_design
 repair_timing -setup -skip_last_gasp
 hold_released_cells $released 0
 unset_dont_use [get_lib_cells {*/HB*}]
@@ -252,9 +259,22 @@ foreach inst [$block getInsts] {
 legalize_new_cells $repaired
 
 # ROUTING
-set rerouted [remove_changed_wires $before]
+# Routing only the nets whose pins changed, and then also the nets whose wires cross a new cell, left
+# 1,498 and 654 markers after one and two iterations, and the router stopped on pins without access
+# points of nets that it had ripped up (DRT-1231). Every routed net is therefore routed again from its
+# global-route guides, as in the release 1.0 ECO stage, and the nets of the patch are counted apart.
+set changed [remove_changed_wires $before]
+set rerouted $changed
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted $net
+  }
+}
+utl::info FLW 741 "eco: [llength $changed] nets of the patch, [llength $rerouted] nets routed again in all"
 global_route -end_incremental -congestion_report_file $reports/congestion_route.rpt
-detailed_route_changed $reports
+lappend rerouted {*}[detailed_route_changed $reports/edit 40]
+set rerouted [lsort -unique $rerouted]
 report_changes $before $rerouted $reports/changes_edit.txt
 
 # Cells that the ECO added, for the repair on extracted parasitics.

@@ -53,10 +53,12 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 740 "eco: [llength $added] cells added on extracted parasitics"
 if {[llength $added]} {
-  legalize_new_cells [concat $added [lmap name [dict keys $patch] {$block findInst $name}]]
+  set kept [lmap name [dict keys $patch] {expr {[$block findInst $name] ne "NULL" ? [$block findInst $name] : [continue]}}]
+  legalize_new_cells [concat $added $kept]
   set rerouted [remove_changed_wires $before]
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-  detailed_route_changed $reports
+  lappend rerouted {*}[detailed_route_changed $reports/repair 12]
+  set rerouted [lsort -unique $rerouted]
 } else {
   set rerouted {}
   global_route -end_incremental
