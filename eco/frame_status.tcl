@@ -182,40 +182,36 @@ foreach inst $new_cells {
 }
 legalize_new_cells $new_cells
 
-# CLOCK AND SCAN ENABLE
-# Each new flop joins the clock leaf net of the nearest released flop that is clocked by clk without a
-# clock gate, so it arrives with the registers around it. A leaf net takes at most 3 new flops, to
-# keep its slew and the arrival of its registers. The new flop takes its scan enable from the same
-# released flop, whose net is a leaf of the scan_en buffer tree.
-set leaf_flops {}
+# CLOCK, SCAN ENABLE AND SCAN CHAINS
+# Each new flop goes ahead of the nearest flop of the shortest chain, so that the chains stay within one
+# flop of each other, and takes that flop's clock leaf net and scan enable. Launch and capture of the
+# new scan link then share a leaf net. In a first run the new flop took the leaf of the nearest flop
+# and the link to the next chain flop crossed two leaves 49 ps apart at FF, which left -24.4 ps of hold
+# after extraction. Only released flops clocked by clk without a clock gate qualify, and a leaf net takes
+# at most 3 new flops, to keep its slew and the arrival of its registers.
+set ungated [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]
       && [clock_is_ungated [[$inst findITerm CLK] getNet]]} {
-    lappend leaf_flops $inst
+    dict set ungated [$inst getName] 1
   }
 }
-set added_flops [dict create]
-foreach inst $new_flops {
-  set candidates [lmap flop $leaf_flops {
-    set net [[$flop findITerm CLK] getNet]
-    expr {[dict exists $added_flops [$net getName]] && [dict get $added_flops [$net getName]] >= 3 ? [continue] : $flop}
-  }]
-  set nearest [nearest_inst $inst $candidates]
-  set leaf [[$nearest findITerm CLK] getNet]
-  dict incr added_flops [$leaf getName]
-  [$inst findITerm CLK] connect $leaf
-  [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
-  utl::info FLW 721 "eco: [$inst getName] on [$leaf getName] beside [$nearest getName]"
-}
-
-# SCAN CHAINS
-# Each new flop goes ahead of the nearest flop of the shortest chain, so that the chains stay within
-# one flop of each other.
 set chains [trace_chains $scan_chains]
 set lengths [lmap chain $chains {llength $chain}]
+set added_flops [dict create]
 foreach inst [lsort -command compare_x $new_flops] {
   set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
-  set next [nearest_inst $inst [lindex $chains $shortest]]
+  set candidates [lmap flop [lindex $chains $shortest] {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    expr {![dict exists $ungated [$flop getName]]
+      || ([dict exists $added_flops $leaf] && [dict get $added_flops $leaf] >= 3) ? [continue] : $flop}
+  }]
+  set next [nearest_inst $inst $candidates]
+  set leaf [[$next findITerm CLK] getNet]
+  dict incr added_flops [$leaf getName]
+  [$inst findITerm CLK] connect $leaf
+  [$inst findITerm SE] connect [[$next findITerm SE] getNet]
+
   set si [$next findITerm SI]
   set net [$si getNet]
   $si disconnect
@@ -227,7 +223,7 @@ foreach inst [lsort -command compare_x $new_flops] {
   }
   $si connect $link
   lset lengths $shortest [expr {[lindex $lengths $shortest] + 1}]
-  utl::info FLW 722 "eco: [$inst getName] ahead of [$next getName] in chain $shortest"
+  utl::info FLW 722 "eco: [$inst getName] ahead of [$next getName] in chain $shortest, on [$leaf getName]"
 }
 utl::info FLW 723 "eco: chain lengths $lengths"
 

@@ -56,7 +56,9 @@ if {[llength $added]} {
   set kept [lmap name [dict keys $patch] {expr {[$block findInst $name] ne "NULL" ? [$block findInst $name] : [continue]}}]
   legalize_new_cells [concat $added $kept]
   set rerouted [remove_changed_wires $before]
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  # The incremental global route reported congestion here after a full detailed route (GRT-0116) and
+  # stopped the session, so the detailed router decides.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
   lappend rerouted {*}[detailed_route_changed $reports/repair 12]
   set rerouted [lsort -unique $rerouted]
 } else {
