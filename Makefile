@@ -193,5 +193,5 @@ signoff-eco:
 	  cat $(BUILD)/logs/check_views.log; \
 	  [ "$$(cat $(BUILD)/logs/check_views.status)" = 0 ] || { echo "view checks failed"; status=1; }; \
 	  cd $(ECO_SRC) && THREADS=$(THREADS) bash scripts/signoff_own.sh $(CURDIR)/$(BUILD)/final.odb \
-	    $(CURDIR)/build/signoff/tdec-eco/report.json $(CURDIR)/$(RELEASE)/scan.odb || status=1; \
+	    $(CURDIR)/build/signoff/tdec_eco/report.json $(CURDIR)/$(RELEASE)/scan.odb || status=1; \
 	  exit $$status

@@ -11,6 +11,19 @@ The block is signed off as release 1.0. Figures come from run p1 release (commit
 run) unless another run is named, and every figure on an SRAM path is an estimate because the SRAM
 models are typical-only (see Estimates).
 
+Release 1.1
+-----------
+
+Release 1.1 puts a frame status in bits 31:22 of word 78 of every frame, which release 1.0 sends at 0
+(interface specification, Frame status). Software that reads the outbound bus can take the iteration
+count from bits 25:22 and the number of frames discarded before the frame from bits 31:26. Nothing else
+changes for the top: the ports, the pins and their order, the outline, the supply straps on M8 and M9 and
+the reserved M7 bands are those of release 1.0, and the frame timing and throughput are unchanged. The
+sign-off of the ECO configuration keeps ports, pins, pin order, outline, placement and the M8 and M9
+grid against the release 1.0 database. Release 1.1 is not signed off yet. Its views are made by ``make
+final views TAG=-eco`` from the ECO database in build/flow/p1-eco and checked as for release 1.0, and
+none has been handed off. Until then the release 1.0 views and the figures below stand.
+
 Views
 -----
 

@@ -284,3 +284,47 @@ standard cell but taps.
      - n/a
      - n/a
      - release-1.0
+   * - p1 release again (kept database)
+     - e8ffab0
+     - release 1.0 sign-off run, view checks and own scripts (``make signoff-release``)
+     - +75.0
+     - 0
+     - +1.4
+     - 0
+     - 0 (sign-off routing, DRC, LVS)
+     - 60,986
+     - 9,417.8
+     - release-1.1
+   * - p1 eco attempt 1 (changed nets only)
+     - working tree after 452e377
+     - ECO detailed route stopped by hand, 1,498 markers in iteration 1
+     - +265.7 (placement of the patch)
+     - 0
+     - -71.1 before repair
+     - n/a
+     - 1,498
+     - n/a
+     - n/a
+     - release-1.1
+   * - p1 eco attempt 2 (and nets crossing new cells)
+     - working tree before defeaa1
+     - ECO detailed route, DRT-1231 in iteration 2 at 654 markers
+     - +265.6 (placement of the patch)
+     - 0
+     - -37.9 before repair
+     - n/a
+     - 654
+     - n/a
+     - n/a
+     - release-1.1
+   * - p1 eco full
+     - defeaa1 (on p1 release)
+     - ECO with every net routed again; sign-off of tdec_eco on it, not signed off
+     - +80.5
+     - 0
+     - -24.3
+     - 0
+     - 0 (router, sign-off routing, DRC, LVS)
+     - 61,274
+     - 9,453.0
+     - release-1.1

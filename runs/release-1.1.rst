@@ -1,0 +1,261 @@
+Release 1.1
+===========
+
+Release 1.1 of ``tdec`` puts a frame status in bits 31:22 of the last outbound word of every frame: the
+iteration count that the frame was decoded with and the number of frames discarded before it
+(interface specification, Frame status). It is a functional ECO on the routed release 1.0 database.
+The release 1.0 RTL, constraints and flow scripts are unchanged, so ``make`` still builds and signs off
+the release 1.0 database; the change is one patch and a script.
+
+The patch
+---------
+
+``eco/frame-status.patch`` changes the RTL, the reference model, the testbench, the four-state bench and
+the generated test cases. ``make eco-copy`` copies the frozen sources to build/eco/src and applies it,
+and ``make eco-synth`` synthesizes the copy with the copy's own Makefile, so with the frozen settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - change
+   * - RTL
+     - new ``tdec_frame_status`` (discard count, a status for each frame buffer, the status of the
+       frame being read: 36 flops on ``clk`` with enables and no clock gate); three outputs of
+       ``tdec_loader``; ``tdec_output`` puts the status into the word register with the last word
+   * - model
+     - ``FrameCounter`` in model/tdec_model.py, with self-tests of each discard row, saturation and reset
+   * - testbench
+     - every run checks word 78 whole against the run's status list; new runs ``discard``,
+       ``saturate``, ``restart`` (E1 and E4) and ``hold`` (E2); ``drain`` (E3) now checks the status of
+       the frame after the collision; the case folder comes from ``+cases``
+   * - cases
+     - tests/cases/status_RUN.hex and status.txt, written by model/gen_cases.py
+   * - four-state run
+     - expects the status of frame 7 (no discards, 1 iteration) in its last word
+
+The synthesis of the copy has 36 registers that release 1.0 lacks, and 10 released registers read them
+(``u_output/word_data[31:22]``). Their fan-in cones hold 223 gates fed by 85 nets of the released
+design (``eco/cones.tcl``).
+
+Function, on the patched copy
+-----------------------------
+
+- ``signoff run signoff/tdec-eco.toml --only lock,design,bench``: lock and design pass, bench 15 of 15
+  items (12 runs), ``bench_frame_cycles`` 32,348 as in release 1.0.
+- The model's self-test, 17 of 17, and ``model/gen_cases.py --check`` pass in the copy.
+- The four-state run passes on the patched RTL and fails on its planted unknown bit.
+- The bench on the frozen RTL fails every one of its 12 runs, and only on word 78
+  (doc/verification.rst).
+
+ECO script
+----------
+
+``make eco`` with ``TAG=-eco`` builds build/flow/p1-eco from the release 1.0 final database
+(build/flow/p1/final.odb, kept by its content hash) in these sessions:
+
+- ``eco/registers.tcl`` lists the registers of the release database.
+- ``eco/cones.tcl`` reads the patched synthesis, finds the new registers and the released registers
+  whose input logic reads them, and writes their fan-in cones back to released registers, macros and
+  ports.
+- ``eco/frame_status.tcl`` copies the cones into the database (registers by name, gates and nets with
+  new names), removes the released gates left without a load, places the new cells at the mean of the
+  cells that they connect to and legalizes them with every released cell locked, clocks each new flop
+  from the leaf net of the nearest ungated released flop (at most three on a leaf), stitches it into
+  the shortest chain ahead of that chain's nearest flop, repairs the patch's endpoints on global-route
+  parasitics with every released cell and net held, and routes.
+- ``flow/extract.tcl``, then ``eco/repair.tcl`` repairs the patch's endpoints again on extracted
+  parasitics, and a last extraction.
+
+The ECO scripts repeat a few small procedures, the session preamble and the fill and GDS recipe of the
+release 1.0 flow, since the frozen scripts stay byte for byte as released.
+
+Routing the ECO
+---------------
+
+Routing only the nets whose pins changed is the aim of an ECO, and two attempts at it did not converge
+in the time of this session. Both ran on 12 threads after the same edit (296 new cells on the second,
+37 of them hold buffers), and both read the markers of the detailed router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - nets routed
+     - markers after iterations 0, 1, 2
+     - stopped
+   * - 1, nets whose pins changed
+     - 403, then 404
+     - 1,772, then 1,498 at half of iteration 1
+     - by hand after 50 min, markers not falling
+   * - 2, as 1 and the nets whose wires cross a new cell on M1 to M3
+     - 1,050
+     - 3,492, 708, 654 at 70% of iteration 2
+     - DRT-1231 in iteration 2 on SI pins of released flops, in the second session
+
+- In attempt 1, most markers lay on M2 beside the new cells (308 shorts, 380 spacing, 180
+  end-of-line keep-out after iteration 0), where wires of nets that were not being routed ran over the
+  pins of a new cell. The router keeps such wires fixed, so those markers could not fall. Attempt 2 routes
+  those nets too (648 of them), which took the M2 shorts from 308 to 24 after one iteration.
+- What remained in attempt 2 after iteration 1 was mostly metal spacing on M1 (217) and M2 (344)
+  between rerouted clock nets (gated clock roots with their double-spacing rule, such as
+  ``u_loader/g_pack[2].pack_clk``) and the VDD and VSS rails. The M1 count was 217 in both attempts,
+  which points to nets rerouted in both and not to the new cells. This was read from the marker report
+  of iteration 1 and not traced further.
+- Every session of both attempts first stopped on DRT-1231 on the same pin,
+  ``u_boundary/g_outer[0].g_window[6].value[1]/SE``, and passed it in the next session with that net
+  routed again; the second attempt then stopped on two other SI pins in iteration 2.
+- A third attempt (rounds that route again every net named in a marker) is in the script but was not
+  reached.
+
+The stage therefore routes every net again from its global-route guides, as release 1.0's ECO stage
+does, and counts the nets of the patch apart. The requirement that an ECO reroute only the changed nets
+is not met by release 1.1 and stays open.
+
+Full reroute and the hold of the new scan links
+-----------------------------------------------
+
+With every net routed again the router ended clean::
+
+    [INFO FLW-0736] eco: cells added 296, removed 8, resized 0, moved 0, 61789 nets routed again
+    [INFO DRT-0199]   Number of violations = 18151.      (iteration 0)
+    [INFO DRT-0199]   Number of violations = 0.          (iteration 6)
+    [INFO FLW-0401] eco routed: worst max slack 80.5 ps, tns 0.0 ps at the slow corner
+    [INFO FLW-0401] eco routed: worst min slack -24.4 ps, tns -173.6 ps at the fast corner
+
+The edit session took 62 minutes on 12 threads, most of it in detailed routing. The 296 new cells are
+the 36 flops, the 223 gates of the cones and 37 hold cells; the 8 removed gates are the released input
+logic of ``u_output/word_data[31:22]``. Of the 61,789 nets routed, 402 changed their pins and 648 more
+cross a new cell.
+
+The extraction found hold misses on 22 patch endpoints at FF, all on scan links that the ECO made. The
+worst, -24.4 ps, runs from ``u_frame_status/leaving_status[9]`` to ``u_output/word_valid/SI``. The new flop
+hung on the leaf net of the nearest ungated flop (``clknet_leaf_12_clk_regs``, 153.6 ps at FF), and the
+chain flop that it precedes sits on another leaf (``clknet_leaf_3_clk_regs``, 202.6 ps), so the link has
+49 ps of skew against it and no wire to speak of. The repair on extracted parasitics added 12 hold cells
+and stopped at -20.8 ps (RSZ-0064), and the incremental global route after it stopped the session with
+GRT-0116. The extraction also left the pins of the 36 new flops without parasitics (STA-1648, instance
+not found, 360 warnings); this was seen and not traced.
+
+The script now clocks each new flop from the leaf net of the chain flop that it precedes, so both ends of
+the new link share a leaf, and lets the detailed router decide after a congested incremental global
+route. The run with this change had not finished when this record was written (below).
+
+Sign-off of the full-reroute database
+-------------------------------------
+
+Run p1 eco full is the ECO stage at commit defeaa1 on the kept release 1.0 database, filled and
+streamed with the release 1.0 finish stage and GDS commands into a folder of its own, and signed off with
+``signoff/tdec-eco.toml`` pointed at that folder (``-j 10``, 17 min). This was a check of the method
+before the fix above, and not a ``make signoff`` run::
+
+    PASS  equiv        6 of 6 items passed, 159 s
+    PASS  gatesim      24 of 24 items passed, 380 s
+    PASS  rtl          6 of 6 items passed, 955 s
+    FAIL  frozen       8 of 9 items passed, 285 s
+            fail placement: 8 changes: u_output._1738_ (removed), u_output._1739_ (removed), ...
+    FAIL  slack        32 of 36 items passed, 367 s
+            fail hold/func/FF: -0.024289 ns (at least 0), u_output/chunk[20]$_DFF_P_/QN to
+            u_frame_status/leaving_status[6]$_DFFE_PP_/SI; 13 of 26696 endpoints miss
+    FAIL  clocks       8 of 10 items passed, 645 s
+            fail slew/func/TT: 92.794 ps (at most 60), u_frame_status/buffer_status1[9]$_DFFE_PP_/CLK;
+            12 of 12733 pins over
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL: 26 passed; failed: frozen, slack, clocks, record
+
+- The copied cones are right: equivalence with the patched synthesis and the RTL comparison with the
+  patched RTL pass with every register proved, and the bench runs pass on the ECO netlist (24 of 24
+  gate-level items). DRC, LVS and the routing check pass as for release 1.0.
+- The eight removed cells are the released input logic of ``u_output/word_data[31:22]`` (five gates
+  and three hold cells). They now stand under ``except`` in the configuration, with the reason.
+- Hold misses on the new scan links, as found by the project's extraction (above).
+- Clock slew: the 12 pins over 60 ps are clock pins of new flops. A new flop is placed at the mean of its
+  data connections and joins a leaf net whose buffer and registers may lie several micrometres away,
+  on M2 and M3 like every leaf net. Not fixed. Placing each new flop beside the flop whose leaf it
+  takes would shorten that wire.
+- No record: runs/signoff.csv has no row for the configuration until a release 1.1 database is signed
+  off with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run p1 release, deca53c)
+     - run p1 eco full (defeaa1)
+   * - setup at SS, TT, FF (func)
+     - +75.0, +242.7, +316.4 ps
+     - +80.5, +242.8, +315.7 ps
+   * - hold at SS, TT, FF (func and shift)
+     - +17.6, +18.1, +1.4 ps
+     - +15.0, -5.2, -24.3 ps
+   * - shift setup at SS
+     - +7,496.5 ps
+     - +7,496.6 ps
+   * - clock slew at TT, port register skew at SS
+     - 51.6 ps, 41.6 ps
+     - 92.8 ps, 41.2 ps
+   * - placed cells, cell area, utilization
+     - 60,986, 9,417.8 um2, 55.2%
+     - 61,274, 9,453.0 um2, 55.3%
+   * - cells added, removed, resized, moved; nets routed again
+     - n/a
+     - 296, 8, 0, 0; 25,437 (sign-off ``frozen``)
+   * - power at the workload, static drop (estimates)
+     - 65.4 mW, 0.54%
+     - 65.5 mW, 0.54%
+   * - scan chains
+     - 8, seven of 1,587 and one of 1,588
+     - 8, five of 1,592 and three of 1,591 (ECO session)
+   * - bench, gate-level, coverage, mutants
+     - 11/11, 16/16, 100/100%, 28/30 and 16/20
+     - 15/15, 24/24, 100/100%, 28/30 and 16/20
+   * - wire length
+     - 436,767 um
+     - 441,177 um
+
+The sign-off counts 25,437 nets as routed again, where the ECO session destroyed and routed 61,789: the
+rest came back on the same tracks.
+
+Power
+-----
+
+The sign-off power figure adds ``power.macro_mw`` to what the SRAMs' kit Liberty already states, so it
+counts the SRAMs twice. In run p1 release the eight macros held 30.2 mW of the 65.4 mW (per instance
+in the power check's report), and the specification's budgets add 14.0 mW. Under the specification's
+assumption, with the kit models' SRAM power taken out, release 1.0 draws 35.2 mW a copy and about
+0.56 W a row of sixteen. Run p1 eco full reads 65.5 mW, 0.1 mW more, so release 1.1 draws about 35.3 mW
+a copy (estimate). The drop stays signed off on the larger figure, which only makes it conservative.
+
+ECO targets
+-----------
+
+The configuration holds three goals, from the patch's synthesis:
+
+- ``cells_added`` at most 406: the 259 cells of the cones (36 flops and 223 gates) and at most one
+  hold cell for each of the 147 endpoints of the patch.
+- ``cells_removed`` at most 8: the released gates and hold cells of the changed registers' inputs that
+  have no other load.
+- ``nets_rerouted`` at most 1,100: the nets with a pin on a cell of the patch (about 450) and the nets
+  whose wires cross a new cell (648 in run p1 eco full).
+
+Release 1.0 again
+-----------------
+
+``make signoff-release THREADS=7`` on a clean clone at commit e8ffab0, on the kept release 1.0 database,
+beside the ECO work: SIGNOFF PASS, 29 passed (not applicable: frozen, antenna, rebuilt, levels,
+faults), every view check and fault test passing, own scripts 6 of 6, 33 min. Every figure equals run
+p1 release.
+
+Open
+----
+
+- Release 1.1 is not signed off. ``make signoff`` has not been run with the ECO stage of commit 2d142e1,
+  which gives each new flop the clock leaf of the chain flop that it precedes; that run had not finished
+  its detailed route when this record was written.
+- Clock slew on the new flops' clock pins (92.8 ps against 60 in run p1 eco full), not fixed.
+- Incremental routing: two attempts missed (above); the stage routes every net again, so the goal on
+  ``nets_rerouted`` fails by design of the fallback.
+- The pins of the new flops had no parasitics in the project's own extraction (STA-1648); the sign-off
+  parasitics check passed on the same database. Not traced.
+- No ``--record`` or ``--release`` run of the ECO configuration; no hand-off views of release 1.1 and
+  no own scripts on an ECO database were run.

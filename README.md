@@ -8,9 +8,10 @@ is hardened on ASAP7 at 900 MHz with eight SRAM macros.
 
 ![Routed and filled layout: frame buffers west, window and extrinsic SRAMs north, cells coloured by scan chain over the fill, reserved M7 bands in green](doc/final.png)
 
-The block is **signed off**: release 1.0 (see below) is the block of run p1 release, built by
-`make signoff` at commit deca53c, which ended in SIGNOFF PASS with 29 checks passed, the project's own
-scripts 6 of 6 and every view check passing, and signoff/pending empty.
+Release 1.0 is **signed off**: it is the block of run p1 release, built by `make signoff` at commit
+deca53c, which ended in SIGNOFF PASS with 29 checks passed, the project's own scripts 6 of 6 and every
+view check passing. Release 1.1, which adds a frame status to the last word of every frame as a
+functional ECO on that database, is **not signed off** yet (see Release 1.1).
 
 ## Targets and results
 
@@ -56,12 +57,13 @@ simulated for these figures only (run p2, commit 885c22d, runs/mapping-and-size.
     make test
 
 It runs the reference model's self-test and vector check, the sign-off command on the testbench with
-coverage and mutants, the four-state reset simulation, the flow from synthesis through placement, the
-floorplan and scan check, the SLVT share, the scan flush of every chain, the hold-shift classing, each of the project's own checks
-on a deliberately bad input, and `signoff run --early` on the placed database. It ends with
-`N passed, N failed`. CI runs `.ci/run`, which installs what the checks need and calls it. A dry run of
-`.ci/run` on a clean clone of commit 5211e50 with an empty HOME and 4 threads passed 15 of 15 checks in
-21 minutes.
+coverage and mutants, the same model checks and `signoff run signoff/tdec-eco.toml --only
+lock,design,bench` on the patched copy of release 1.1, the four-state reset simulation, the flow from
+synthesis through placement, the floorplan and scan check, the SLVT share, the scan flush of every
+chain, the hold-shift classing, each of the project's own checks on a deliberately bad input, and
+`signoff run --early` on the placed database. It ends with `N passed, N failed`. CI runs `.ci/run`,
+which installs what the checks need and calls it. A dry run of `.ci/run` on a clean clone of commit
+fb0a9ef with an empty HOME and 4 threads passed 19 of 19 checks in 25 minutes.
 
 ## Tools
 
@@ -77,13 +79,14 @@ on a deliberately bad input, and `signoff run --early` on the placed database. I
 | folder | contents |
 | --- | --- |
 | doc/ | specification, interface, design review, verification notes |
+| eco/ | release 1.1: the patch to the frozen sources, the ECO scripts on the release 1.0 database, their make rules |
 | rtl/ | the RTL, one module per file, and models of the two macros whose kit model is wrong |
 | model/ | bit-exact reference model, channel, vector generator and error-rate script |
 | tb/, tests/ | testbench, generated test frames, four-state and scan simulations, landing checks |
 | constraints/ | SDC for the `func` and `shift` modes and for the flow |
 | flow/ | synthesis settings and the project's OpenROAD stages (flow/README.md) |
 | scripts/ | the project's own checks: floorplan and pins, scan flush, SLVT share, clock insertion |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configurations (tdec.toml for release 1.0, tdec-eco.toml for release 1.1) and the locked limits |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Sign-off
@@ -94,11 +97,23 @@ rebuilds the block from a clean checkout to GDS, writes and checks the hand-off 
 `signoff run signoff/tdec.toml` in both modes at SS, TT and FF, and then the project's own scripts
 (`scripts/signoff_own.sh`): scan flush of every chain on the final netlist, the four-state reset run,
 clock insertion and SRAM lead on the routed database, SLVT share, floorplan and pins, and the static
-drop against the block's 1% budget. The view checks run beside the sign-off run. Stages are rebuilt
-when the content of their inputs changes. From an empty build folder it takes about 3 h 35 min on 10
-threads (route stage 80 min in run p1 final at commit 5dbb4b8, ECO stage 73 min with a full detailed
-route in run p1 release at commit deca53c; runs/release-1.0.rst), so it
-stays out of CI. The block has one level, so there is no flat timing across levels to run;
+drop against the block's 1% budget. The view checks run beside the sign-off run. Beside release 1.0's
+sign-off it builds release 1.1 on the release 1.0 database and runs the same for it with
+`signoff/tdec-eco.toml`, the own scripts in the patched copy. Stages are rebuilt when the content of
+their inputs changes. It takes hours, so it stays out of CI:
+
+- Release 1.0 from an empty build folder: 5 h 48 min wall on 10 threads on this kind of machine
+  (`make signoff THREADS=10` on a clean clone of commit f94e997; route stage 2 h 27 min, ECO stage with
+  its full detailed route 2 h 8 min, peak memory 30.7 GB). Earlier runs took 80 min for the route stage
+  (run p1 final, 5dbb4b8) and 73 min for the ECO stage (run p1 release, deca53c).
+- Release 1.0 with its stages kept by their content hashes: 33 min for `make signoff-release
+  THREADS=7` (the sign-off run, the view checks and the own scripts) at commit e8ffab0, beside other
+  work.
+- Release 1.1 on a kept release 1.0 database: the ECO stage took 62 min on 12 threads with its full
+  detailed route (runs/release-1.1.rst), then fill, GDS, views and its own sign-off run.
+
+So a run from an empty build folder does not fit in six hours, and the release runs keep the release
+1.0 stages of an earlier empty-folder rebuild by their content hashes. The block has one level, so there is no flat timing across levels to run;
 `scripts/abutment_hold.tcl` times two abutted copies flat for the hold margin between them.
 
 ## Release 1.0
@@ -122,7 +137,50 @@ record is runs/release-1.0.rst.
   build/flow/p1/views, from the final database: LEF abstract, netlists for timing and for LVS, SPEF, Liberty at SS, TT and FF, standalone SDC for `func`
   and `shift` at each corner, and the pin order; `make check-views check-views-fault` checks them.
   doc/integration.rst is the chip team's guide to them. No view is committed.
-- The table of targets against results above is from this run.
+- The table of targets against results above is from this run. `make signoff-release THREADS=7` on
+  a clean clone at commit e8ffab0, on the same kept database, ended in SIGNOFF PASS again with 29
+  passed, every view check and own script passing and the same figures (runs/release-1.1.rst).
+
+## Release 1.1
+
+Release 1.1 adds the frame status to the last word of every frame (interface specification, Frame
+status): the iteration count in bits 25:22 and the number of discarded frames in bits 31:26. It is a
+functional ECO on the release 1.0 database, built by `make signoff` after release 1.0 (eco/, runs/release-1.1.rst).
+
+- The frozen RTL, constraints and flow scripts are unchanged, and `make signoff` still rebuilds and
+  signs off release 1.0 first.
+- `eco/frame-status.patch` holds every change to the RTL, the model, the testbench and the generated
+  cases. `make eco-copy` applies it to a copy in build/eco/src, and the copy's own Makefile synthesizes
+  it with the frozen settings.
+- `make eco TAG=-eco` copies the fan-in cones of the 36 new registers and of the 10 released registers
+  that read them from that synthesis into the release 1.0 final database, removes the gates left without
+  a load, places, clocks, stitches and repairs only the new cells, and routes. `make final views
+  TAG=-eco` writes the GDS and the hand-off views of release 1.1 into build/flow/p1-eco.
+- `signoff/tdec-eco.toml` includes the same locked limits, takes its design from the copy, compares the
+  ECO netlist with the patched RTL and its synthesis, and freezes ports, pins, pin order, outline,
+  placement and the supply grid on M8 and M9 against the release 1.0 database.
+
+Status of release 1.1 (runs/release-1.1.rst): **not signed off**.
+
+- Function: on the patched copy, `signoff run signoff/tdec-eco.toml --only lock,design,bench` passes
+  (15 of 15 bench items, 12 runs, 32,348 cycles a frame as in release 1.0); the bench fails all 12 runs
+  on the frozen RTL, only on word 78.
+- Run p1 eco full (ECO stage at commit defeaa1, every net routed again from its guides, 0 router
+  markers): its sign-off with the ECO configuration passed 26 checks, among them equiv and rtl with
+  every register proved, gate-level runs 24 of 24, DRC, LVS and routing, and failed on hold (-24.3 ps
+  at FF on 13 new scan links), clock slew (92.8 ps at TT on 12 clock pins of new flops), frozen (the
+  8 removed cells, now excepted) and record (no row yet). Figures: setup +80.5 ps at SS, cells added
+  296, removed 8, moved 0, nets routed again 25,437.
+- Open, in signoff/pending: the hold of the new scan links (the script now clocks each new flop from
+  the leaf of the chain flop that it precedes, commit 2d142e1, not yet run to sign-off), the clock slew
+  of the new flops, the record, and incremental routing: two attempts at routing only the changed nets
+  left markers (1,498 and 654), so the stage routes every net again and the `nets_rerouted` goal of
+  1,100 fails.
+- Not run yet: `make signoff` through release 1.1, `--record` and `--release` on the ECO configuration,
+  the release 1.1 hand-off views and their checks, and the own scripts on an ECO database.
+- Power: the sign-off figure counts the SRAMs twice (kit models plus the specification's budgets).
+  Under the specification's assumption a copy draws 35.2 mW in release 1.0 (run p1 release) and about
+  35.3 mW in release 1.1 (run p1 eco full), about 0.56 W a row; estimates. doc/integration.rst.
 
 ## Status
 
