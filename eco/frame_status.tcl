@@ -180,12 +180,12 @@ foreach inst $new_cells {
     utl::error FLW 714 "eco: [$inst getName] connects to no placed cell"
   }
 }
-legalize_new_cells $new_cells
 
 # CLOCK, SCAN ENABLE AND SCAN CHAINS
 # Each new flop goes ahead of the nearest flop of the shortest chain, so that the chains stay within one
 # flop of each other, and takes that flop's clock leaf net and scan enable. Launch and capture of the
-# new scan link then share a leaf net. In a first run the new flop took the leaf of the nearest flop
+# new scan link then share a leaf net. The new flop is placed beside that flop, since a flop left at
+# the centre of its data connections read 92.8 ps of clock slew at TT on its leaf net. In a first run the new flop took the leaf of the nearest flop
 # and the link to the next chain flop crossed two leaves 49 ps apart at FF, which left -24.4 ps of hold
 # after extraction. Only released flops clocked by clk without a clock gate qualify, and a leaf net takes
 # at most 3 new flops, to keep its slew and the arrival of its registers.
@@ -207,6 +207,7 @@ foreach inst [lsort -command compare_x $new_flops] {
       || ([dict exists $added_flops $leaf] && [dict get $added_flops $leaf] >= 3) ? [continue] : $flop}
   }]
   set next [nearest_inst $inst $candidates]
+  $inst setLocation {*}[$next getLocation]
   set leaf [[$next findITerm CLK] getNet]
   dict incr added_flops [$leaf getName]
   [$inst findITerm CLK] connect $leaf
@@ -226,6 +227,7 @@ foreach inst [lsort -command compare_x $new_flops] {
   utl::info FLW 722 "eco: [$inst getName] ahead of [$next getName] in chain $shortest, on [$leaf getName]"
 }
 utl::info FLW 723 "eco: chain lengths $lengths"
+legalize_new_cells $new_cells
 
 # TIMING ON GLOBAL ROUTE
 # Only the patch is repaired: released cells and the nets with no pin on a new cell are held.

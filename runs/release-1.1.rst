@@ -171,8 +171,9 @@ before the fix above, and not a ``make signoff`` run::
 - Hold misses on the new scan links, as found by the project's extraction (above).
 - Clock slew: the 12 pins over 60 ps are clock pins of new flops. A new flop is placed at the mean of its
   data connections and joins a leaf net whose buffer and registers may lie several micrometres away,
-  on M2 and M3 like every leaf net. Not fixed. Placing each new flop beside the flop whose leaf it
-  takes would shorten that wire.
+  on M2 and M3 like every leaf net. The script now places each new flop beside the chain flop whose
+  leaf it takes (legalization moved them by at most 4.3 um in a trial of the edit alone); not yet run
+  through routing.
 - No record: runs/signoff.csv has no row for the configuration until a release 1.1 database is signed
   off with ``--record``.
 
@@ -252,7 +253,8 @@ Open
 - Release 1.1 is not signed off. ``make signoff`` has not been run with the ECO stage of commit 2d142e1,
   which gives each new flop the clock leaf of the chain flop that it precedes; that run had not finished
   its detailed route when this record was written.
-- Clock slew on the new flops' clock pins (92.8 ps against 60 in run p1 eco full), not fixed.
+- Clock slew on the new flops' clock pins (92.8 ps against 60 in run p1 eco full); the placement
+  beside the chain flop is in the script and has not been routed or signed off.
 - Incremental routing: two attempts missed (above); the stage routes every net again, so the goal on
   ``nets_rerouted`` fails by design of the fallback.
 - The pins of the new flops had no parasitics in the project's own extraction (STA-1648); the sign-off

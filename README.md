@@ -171,9 +171,9 @@ Status of release 1.1 (runs/release-1.1.rst): **not signed off**.
   at FF on 13 new scan links), clock slew (92.8 ps at TT on 12 clock pins of new flops), frozen (the
   8 removed cells, now excepted) and record (no row yet). Figures: setup +80.5 ps at SS, cells added
   296, removed 8, moved 0, nets routed again 25,437.
-- Open, in signoff/pending: the hold of the new scan links (the script now clocks each new flop from
-  the leaf of the chain flop that it precedes, commit 2d142e1, not yet run to sign-off), the clock slew
-  of the new flops, the record, and incremental routing: two attempts at routing only the changed nets
+- Open, in signoff/pending: the hold of the new scan links and the clock slew of the new flops (the
+  script now clocks each new flop from the leaf of the chain flop that it precedes and places it beside
+  that flop, not yet run to sign-off), the record, and incremental routing: two attempts at routing only the changed nets
   left markers (1,498 and 654), so the stage routes every net again and the `nets_rerouted` goal of
   1,100 fails.
 - Not run yet: `make signoff` through release 1.1, `--record` and `--release` on the ECO configuration,
