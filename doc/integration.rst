@@ -21,7 +21,7 @@ changes for the top: the ports, the pins and their order, the outline, the suppl
 the reserved M7 bands are those of release 1.0, and the frame timing and throughput are unchanged. The
 sign-off of the ECO configuration keeps ports, pins, pin order, outline, placement and the M8 and M9
 grid against the release 1.0 database. Release 1.1 is not signed off yet. Its views are made by ``make
-final views TAG=-eco`` from the ECO database in build/flow/p1-eco and checked as for release 1.0, and
+eco-final views TAG=-eco`` from the ECO database in build/flow/p1-eco and checked as for release 1.0, and
 none has been handed off. Until then the release 1.0 views and the figures below stand.
 
 Views

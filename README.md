@@ -63,7 +63,7 @@ synthesis through placement, the floorplan and scan check, the SLVT share, the s
 chain, the hold-shift classing, each of the project's own checks on a deliberately bad input, and
 `signoff run --early` on the placed database. It ends with `N passed, N failed`. CI runs `.ci/run`,
 which installs what the checks need and calls it. A dry run of `.ci/run` on a clean clone of commit
-fb0a9ef with an empty HOME and 4 threads passed 19 of 19 checks in 25 minutes.
+5537edf with an empty HOME and 4 threads passed 19 of 19 checks in 21 minutes, beside an ECO run.
 
 ## Tools
 
@@ -154,7 +154,7 @@ functional ECO on the release 1.0 database, built by `make signoff` after releas
   it with the frozen settings.
 - `make eco TAG=-eco` copies the fan-in cones of the 36 new registers and of the 10 released registers
   that read them from that synthesis into the release 1.0 final database, removes the gates left without
-  a load, places, clocks, stitches and repairs only the new cells, and routes. `make final views
+  a load, places, clocks, stitches and repairs only the new cells, and routes. `make eco-final views
   TAG=-eco` writes the GDS and the hand-off views of release 1.1 into build/flow/p1-eco.
 - `signoff/tdec-eco.toml` includes the same locked limits, takes its design from the copy, compares the
   ECO netlist with the patched RTL and its synthesis, and freezes ports, pins, pin order, outline,
