@@ -217,6 +217,23 @@ before the fix above, and not a ``make signoff`` run::
 The sign-off counts 25,437 nets as routed again, where the ECO session destroyed and routed 61,789: the
 rest came back on the same tracks.
 
+Own scripts on the same database
+--------------------------------
+
+Run one by one from the patched copy on the database of run p1 eco full, not through
+``scripts/signoff_own.sh`` (whose clock step reads the hand-off SPEF, which was not written), all pass:
+
+- Scan flush: 8 chains (five of 1,592, three of 1,591), 4,840 cycles at 10 ns on the ECO netlist.
+- Floorplan and scan: 12,733 of 12,733 scan flops on the chains, balanced within one flop.
+- Clock (``scripts/check_clock.tcl`` with the ECO stage's own extraction): insertion 333.5 ps at SS,
+  259.6 at TT and 224.3 at FF against 350; SRAM lead +47.1 to +75.5 ps at FF (at least 40). The new
+  flops' clock pins had no parasitics in that extraction (STA-1648, above), so their own arrivals read
+  early.
+- SLVT share 7,760 of 61,274 cells, 12.7%; static drop 0.54% against the block's 1%, from the sign-off
+  run above (estimate).
+- Four-state run of the patched RTL: passes, and fails on its planted unknown bit (run in a working
+  copy of the patch).
+
 Power
 -----
 
@@ -259,5 +276,5 @@ Open
   ``nets_rerouted`` fails by design of the fallback.
 - The pins of the new flops had no parasitics in the project's own extraction (STA-1648); the sign-off
   parasitics check passed on the same database. Not traced.
-- No ``--record`` or ``--release`` run of the ECO configuration; no hand-off views of release 1.1 and
-  no own scripts on an ECO database were run.
+- No ``--record`` or ``--release`` run of the ECO configuration and no hand-off views of release 1.1;
+  the own scripts ran one by one on run p1 eco full, not through ``make signoff``.

@@ -176,8 +176,11 @@ Status of release 1.1 (runs/release-1.1.rst): **not signed off**.
   that flop, not yet run to sign-off), the record, and incremental routing: two attempts at routing only the changed nets
   left markers (1,498 and 654), so the stage routes every net again and the `nets_rerouted` goal of
   1,100 fails.
+- The own scripts, run one by one on the same database, pass: scan flush of 8 chains (five of 1,592,
+  three of 1,591), floorplan and chains, clock insertion 333.5 ps at SS with SRAM lead +47.1 to
+  +75.5 ps at FF (estimate), SLVT 12.7%, drop 0.54% (estimate).
 - Not run yet: `make signoff` through release 1.1, `--record` and `--release` on the ECO configuration,
-  the release 1.1 hand-off views and their checks, and the own scripts on an ECO database.
+  and the release 1.1 hand-off views and their checks.
 - Power: the sign-off figure counts the SRAMs twice (kit models plus the specification's budgets).
   Under the specification's assumption a copy draws 35.2 mW in release 1.0 (run p1 release) and about
   35.3 mW in release 1.1 (run p1 eco full), about 0.56 W a row; estimates. doc/integration.rst.
