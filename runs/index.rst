@@ -319,7 +319,7 @@ standard cell but taps.
      - release-1.1
    * - p1 eco full
      - defeaa1 (on p1 release)
-     - ECO with every net routed again; sign-off of tdec_eco on it, not signed off
+     - ECO with every net routed again; sign-off with the ECO configuration on it, not signed off
      - +80.5
      - 0
      - -24.3
@@ -327,4 +327,15 @@ standard cell but taps.
      - 0 (router, sign-off routing, DRC, LVS)
      - 61,274
      - 9,453.0
+     - release-1.1
+   * - p1 eco same leaf
+     - 2d142e1 (on p1 release)
+     - ECO detailed route stopped in iteration 1 to land (18,424 markers after iteration 0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - release-1.1

@@ -139,7 +139,9 @@ not found, 360 warnings); this was seen and not traced.
 
 The script now clocks each new flop from the leaf net of the chain flop that it precedes, so both ends of
 the new link share a leaf, and lets the detailed router decide after a congested incremental global
-route. The run with this change had not finished when this record was written (below).
+route. A run with the leaf change alone (run p1 eco same leaf, commit 2d142e1, 8 threads beside the sign-off
+and CI runs) was stopped in iteration 1 of its detailed route (18,424 markers after iteration 0) to
+land, and gave no figure. The placement beside the chain flop came after it.
 
 Sign-off of the full-reroute database
 -------------------------------------
@@ -167,7 +169,10 @@ before the fix above, and not a ``make signoff`` run::
   patched RTL pass with every register proved, and the bench runs pass on the ECO netlist (24 of 24
   gate-level items). DRC, LVS and the routing check pass as for release 1.0.
 - The eight removed cells are the released input logic of ``u_output/word_data[31:22]`` (five gates
-  and three hold cells). They now stand under ``except`` in the configuration, with the reason.
+  and three hold cells). They now stand under ``except`` in the configuration, with the reason. With
+  them, ``--only frozen,bench,placement,size,goals`` on the same database (commit 2ae2f89) passes frozen
+  (10 of 10, "frozen.except allows 8 changes") and fails only the goal ``nets_rerouted`` (25,437, at
+  most 1,100); ``cells_added`` (296) and ``cells_removed`` (8) are within theirs.
 - Hold misses on the new scan links, as found by the project's extraction (above).
 - Clock slew: the 12 pins over 60 ps are clock pins of new flops. A new flop is placed at the mean of its
   data connections and joins a leaf net whose buffer and registers may lie several micrometres away,
@@ -216,6 +221,9 @@ before the fix above, and not a ``make signoff`` run::
 
 The sign-off counts 25,437 nets as routed again, where the ECO session destroyed and routed 61,789: the
 rest came back on the same tracks.
+
+The picture of this database, runs/release-1.1.png, is drawn by flow/image.py from its final database,
+in the colours of doc/final.png; the 296 new cells are too few to stand out at this scale.
 
 Own scripts on the same database
 --------------------------------
@@ -267,9 +275,9 @@ p1 release.
 Open
 ----
 
-- Release 1.1 is not signed off. ``make signoff`` has not been run with the ECO stage of commit 2d142e1,
-  which gives each new flop the clock leaf of the chain flop that it precedes; that run had not finished
-  its detailed route when this record was written.
+- Release 1.1 is not signed off. ``make signoff`` has not been run with the ECO stage as committed,
+  which gives each new flop the clock leaf of the chain flop that it precedes and places it beside that
+  flop; the run of the leaf change alone was stopped in its detailed route.
 - Clock slew on the new flops' clock pins (92.8 ps against 60 in run p1 eco full); the placement
   beside the chain flop is in the script and has not been routed or signed off.
 - Incremental routing: two attempts missed (above); the stage routes every net again, so the goal on

@@ -6,7 +6,7 @@ Hogfish-TDEC is the SCPPM turbo decoder of one receive channel of an optical gro
 decoded words into idle slots of a 38-bit outbound column bus. Sixteen abutted copies form a row. The block
 is hardened on ASAP7 at 900 MHz with eight SRAM macros.
 
-![Routed and filled layout: frame buffers west, window and extrinsic SRAMs north, cells coloured by scan chain over the fill, reserved M7 bands in green](doc/final.png)
+![Routed and filled layout of release 1.0 (run p1 release, commit deca53c): frame buffers west, window and extrinsic SRAMs north, cells coloured by scan chain over the fill, reserved M7 bands in green](doc/final.png)
 
 Release 1.0 is **signed off**: it is the block of run p1 release, built by `make signoff` at commit
 deca53c, which ended in SIGNOFF PASS with 29 checks passed, the project's own scripts 6 of 6 and every
@@ -109,8 +109,9 @@ their inputs changes. It takes hours, so it stays out of CI:
 - Release 1.0 with its stages kept by their content hashes: 33 min for `make signoff-release
   THREADS=7` (the sign-off run, the view checks and the own scripts) at commit e8ffab0, beside other
   work.
-- Release 1.1 on a kept release 1.0 database: the ECO stage took 62 min on 12 threads with its full
-  detailed route (runs/release-1.1.rst), then fill, GDS, views and its own sign-off run.
+- Release 1.1 on a kept release 1.0 database: the ECO stage's edit session took 62 min on 12 threads
+  with its full detailed route (run p1 eco full, commit defeaa1; runs/release-1.1.rst), then fill,
+  GDS, views and its own sign-off run.
 
 So a run from an empty build folder does not fit in six hours, and the release runs keep the release
 1.0 stages of an earlier empty-folder rebuild by their content hashes. The block has one level, so there is no flat timing across levels to run;
@@ -163,20 +164,24 @@ functional ECO on the release 1.0 database, built by `make signoff` after releas
 Status of release 1.1 (runs/release-1.1.rst): **not signed off**.
 
 - Function: on the patched copy, `signoff run signoff/tdec-eco.toml --only lock,design,bench` passes
-  (15 of 15 bench items, 12 runs, 32,348 cycles a frame as in release 1.0); the bench fails all 12 runs
-  on the frozen RTL, only on word 78.
+  (15 of 15 bench items, 12 runs, 32,348 cycles a frame as in release 1.0; CI dry run of commit
+  5537edf); the bench fails all 12 runs on the frozen RTL, only on word 78 (working copy of the patch, before it
+  was committed in 452e377; doc/verification.rst).
 - Run p1 eco full (ECO stage at commit defeaa1, every net routed again from its guides, 0 router
   markers): its sign-off with the ECO configuration passed 26 checks, among them equiv and rtl with
   every register proved, gate-level runs 24 of 24, DRC, LVS and routing, and failed on hold (-24.3 ps
   at FF on 13 new scan links), clock slew (92.8 ps at TT on 12 clock pins of new flops), frozen (the
   8 removed cells, now excepted) and record (no row yet). Figures: setup +80.5 ps at SS, cells added
-  296, removed 8, moved 0, nets routed again 25,437.
+  296, removed 8, moved 0, nets routed again 25,437. With the exceptions in place, a run of frozen,
+  bench, placement, size and goals on the same database (commit 2ae2f89) passes frozen and fails only
+  the `nets_rerouted` goal. Picture of this database: runs/release-1.1.png.
 - Open, in signoff/pending: the hold of the new scan links and the clock slew of the new flops (the
   script now clocks each new flop from the leaf of the chain flop that it precedes and places it beside
-  that flop, not yet run to sign-off), the record, and incremental routing: two attempts at routing only the changed nets
-  left markers (1,498 and 654), so the stage routes every net again and the `nets_rerouted` goal of
+  that flop, not yet run to sign-off), the record, and incremental routing: two attempts at routing
+  only the changed nets left markers (1,498 in run p1 eco attempt 1 and 654 in run p1 eco attempt 2,
+  working trees before defeaa1), so the stage routes every net again and the `nets_rerouted` goal of
   1,100 fails.
-- The own scripts, run one by one on the same database, pass: scan flush of 8 chains (five of 1,592,
+- The own scripts, run one by one on the same database (run p1 eco full, defeaa1), pass: scan flush of 8 chains (five of 1,592,
   three of 1,591), floorplan and chains, clock insertion 333.5 ps at SS with SRAM lead +47.1 to
   +75.5 ps at FF (estimate), SLVT 12.7%, drop 0.54% (estimate).
 - Not run yet: `make signoff` through release 1.1, `--record` and `--release` on the ECO configuration,
