@@ -256,6 +256,9 @@ foreach inst [$block getInsts] {
 }
 legalize_new_cells $repaired
 
+# The placed and repaired patch is kept before routing, so that routing can be tried again from it.
+write_db [file dirname $::env(STAGE_OUT)]/edit_placed.odb
+
 # ROUTING
 # Routing only the nets whose pins changed, and then also the nets whose wires cross a new cell, left
 # 1,498 and 654 markers after one and two iterations, and the router stopped on pins without access
