@@ -103,6 +103,17 @@ foreach register $cone_registers {
   }
 }
 
+# HIERARCHY
+# The released database keeps an empty module instance for every RTL instance, and the timer finds a
+# cell of an extracted parasitics file through them. Without one for a new RTL instance, the pins of
+# its flops read no parasitics (STA-1648).
+foreach inst $new_flops {
+  set scope [lindex [split [$inst getName] /] 0]
+  if {[$block findModInst $scope] eq "NULL"} {
+    odb::dbModInst_create [$block getTopModule] [odb::dbModule_create $block tdec_$scope] $scope
+  }
+}
+
 # GATES
 set new_gates {}
 foreach gate $cone_gates {
@@ -230,16 +241,22 @@ utl::info FLW 723 "eco: chain lengths $lengths"
 legalize_new_cells $new_cells
 
 # TIMING ON GLOBAL ROUTE
-# Only the patch is repaired: released cells and the nets with no pin on a new cell are held.
+# Only the patch is repaired: released cells and the nets with no pin on a new cell are held. The
+# patch's hold endpoints read up to 35 ps less slack on extracted parasitics than on global-route
+# estimates (u_frame_status/buffer_status0[0]/D, -19.5 ps at FF after a repair to 15 ps), so they get
+# 40 ps of margin here. The repair of slew and load comes first, since a new flop placed beside its
+# chain neighbour can drive a long net (404 ps of slew against 320 without it).
+set patch_hold_margin 40
 global_route -end_incremental -congestion_report_file $reports/congestion_edit.rpt
 estimate_parasitics -global_routing
 report_slack "eco placed"
 hold_released $released
+repair_design
 limit_to_patch $released
 repair_timing -setup -skip_last_gasp
 hold_released_cells $released 0
 unset_dont_use [get_lib_cells {*/HB*}]
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $patch_hold_margin
 set_dont_use [get_lib_cells {*/HB*}]
 release_held
 

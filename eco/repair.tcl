@@ -55,11 +55,21 @@ utl::info FLW 740 "eco: [llength $added] cells added on extracted parasitics"
 if {[llength $added]} {
   set kept [lmap name [dict keys $patch] {expr {[$block findInst $name] ne "NULL" ? [$block findInst $name] : [continue]}}]
   legalize_new_cells [concat $added $kept]
-  set rerouted [remove_changed_wires $before]
+
+  # Routing only the changed nets did not converge here either (24 nets, and a scan enable net after
+  # DRT-1231: 721 markers after iteration 0, 596 after iteration 1), so every net is routed again.
   # The incremental global route reported congestion here after a full detailed route (GRT-0116) and
   # stopped the session, so the detailed router decides.
+  set rerouted [changed_nets $before]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted $net
+    }
+  }
+  set rerouted [lsort -unique $rerouted]
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
-  lappend rerouted {*}[detailed_route_changed $reports/repair 12]
+  lappend rerouted {*}[detailed_route_changed $reports/repair 40]
   set rerouted [lsort -unique $rerouted]
 } else {
   set rerouted {}
