@@ -244,14 +244,15 @@ legalize_new_cells $new_cells
 # Only the patch is repaired: released cells and the nets with no pin on a new cell are held. The
 # patch's hold endpoints read up to 35 ps less slack on extracted parasitics than on global-route
 # estimates (u_frame_status/buffer_status0[0]/D, -19.5 ps at FF after a repair to 15 ps), so they get
-# 40 ps of margin here. The repair of slew and load comes first, since a new flop placed beside its
-# chain neighbour can drive a long net (404 ps of slew against 320 without it).
+# 40 ps of margin here. The repair of slew and load comes first, with margin, since a new flop placed
+# beside its chain neighbour can drive a long net (404 ps of slew against 320 on extracted parasitics
+# where global-route estimates found 4 nets over).
 set patch_hold_margin 40
 global_route -end_incremental -congestion_report_file $reports/congestion_edit.rpt
 estimate_parasitics -global_routing
 report_slack "eco placed"
 hold_released $released
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 limit_to_patch $released
 repair_timing -setup -skip_last_gasp
 hold_released_cells $released 0

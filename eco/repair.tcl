@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
 set before [snapshot]
 global_route -start_incremental
 hold_released $released
+repair_design
 limit_to_patch $released
 repair_timing -setup -skip_last_gasp
 hold_released_cells $released 0
