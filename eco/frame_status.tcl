@@ -246,13 +246,17 @@ legalize_new_cells $new_cells
 # estimates (u_frame_status/buffer_status0[0]/D, -19.5 ps at FF after a repair to 15 ps), so they get
 # 40 ps of margin here. The repair of slew and load comes first, with margin, since a new flop placed
 # beside its chain neighbour can drive a long net (404 ps of slew against 320 on extracted parasitics
-# where global-route estimates found 4 nets over).
+# where global-route estimates found 4 nets over). With margin it can stop on a net whose loads it
+# may not buffer (RSZ-3006), and then repairs without margin.
 set patch_hold_margin 40
 global_route -end_incremental -congestion_report_file $reports/congestion_edit.rpt
 estimate_parasitics -global_routing
 report_slack "eco placed"
 hold_released $released
-repair_design -slew_margin 20 -cap_margin 10
+if {[catch {repair_design -slew_margin 20 -cap_margin 10} error]} {
+  utl::warn FLW 747 "eco: slew repair with margin stopped ($error), repaired again without margin"
+  repair_design
+}
 limit_to_patch $released
 repair_timing -setup -skip_last_gasp
 hold_released_cells $released 0
