@@ -56,7 +56,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	  bash flow/eco_rounds.sh $(OPENROAD) eco/repair.tcl)
 	$(call stage,eco_extract_final,STAGE_IN=$@ SPEF_OUT=$(ECO_REPORTS)/eco.spef LABEL="after eco" \
 	  $(OPENROAD) flow/extract.tcl)
-	@grep -h "FLW-4\|FLW-7" $(BUILD)/logs/eco_*.log
+	@grep -h "FLW-04\|FLW-07" $(BUILD)/logs/eco_*.log
 
 eco: $(BUILD)/eco.odb
 

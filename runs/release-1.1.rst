@@ -59,13 +59,15 @@ ECO script
   whose input logic reads them, and writes their fan-in cones back to released registers, macros and
   ports.
 - ``eco/frame_status.tcl`` copies the cones into the database (registers by name, gates and nets with
-  new names), removes the released gates left without a load, places the new cells at the mean of the
-  cells that they connect to and legalizes them with every released cell locked, clocks each new flop
-  from the leaf net of the nearest ungated released flop (at most three on a leaf), stitches it into
-  the shortest chain ahead of that chain's nearest flop, repairs the patch's endpoints on global-route
-  parasitics with every released cell and net held, and routes.
-- ``flow/extract.tcl``, then ``eco/repair.tcl`` repairs the patch's endpoints again on extracted
-  parasitics, and a last extraction.
+  new names), gives the new RTL instance an empty module instance as the release database has for
+  every RTL instance, removes the released gates left without a load, places the new cells at the mean
+  of the cells that they connect to and legalizes them with every released cell locked, stitches each
+  new flop into the shortest chain ahead of that chain's nearest ungated flop, clocks it from that
+  flop's leaf net (at most three on a leaf) and places it beside that flop, repairs slew and load (20%
+  and 10% margin) and then the timing of the patch's endpoints (40 ps of hold margin) on global-route
+  parasitics with every released cell and net held, and routes every net again.
+- ``flow/extract.tcl``, then ``eco/repair.tcl`` repairs slew, load and the patch's endpoints again on
+  extracted parasitics and, if it adds cells, routes every net again; a last extraction.
 
 The ECO scripts repeat a few small procedures, the session preamble and the fill and GDS recipe of the
 release 1.0 flow, since the frozen scripts stay byte for byte as released.
@@ -105,8 +107,17 @@ in the time of this session. Both ran on 12 threads after the same edit (296 new
 - Every session of both attempts first stopped on DRT-1231 on the same pin,
   ``u_boundary/g_outer[0].g_window[6].value[1]/SE``, and passed it in the next session with that net
   routed again; the second attempt then stopped on two other SI pins in iteration 2.
-- A third attempt (rounds that route again every net named in a marker) is in the script but was not
-  reached.
+- The repair stage of run p1 eco leaf (below) routed 24 changed and crossing nets after adding 3 hold
+  cells, the same method at a twentieth of the size. It stopped on DRT-1231 on a scan enable pin
+  (``u_control/cycle[3]/SE``), and in its second session, with that scan enable net added, went from
+  721 markers after iteration 0 to 596 at 90% of iteration 1 in 23 minutes, and was stopped by hand.
+  So the method fails on a change of three cells as well, which points at the router's handling of
+  the nets that keep their wires and not at the size of the patch.
+- The detailed router routes only the unrouted nets in its first three iterations and from the fourth
+  on may rip up any net that has global-route guides, kept nets included. A third attempt, which
+  clears the guides of every kept net so that only the patch's nets can move and gives the router 15
+  iterations, was prepared on the placed database of run p1 eco leaf but not run in this session,
+  since its detailed route needs the same 30 GB as the ECO run beside it.
 
 The stage therefore routes every net again from its global-route guides, as release 1.0's ECO stage
 does, and counts the nets of the patch apart. The requirement that an ECO reroute only the changed nets
@@ -135,13 +146,38 @@ chain flop that it precedes sits on another leaf (``clknet_leaf_3_clk_regs``, 20
 49 ps of skew against it and no wire to speak of. The repair on extracted parasitics added 12 hold cells
 and stopped at -20.8 ps (RSZ-0064), and the incremental global route after it stopped the session with
 GRT-0116. The extraction also left the pins of the 36 new flops without parasitics (STA-1648, instance
-not found, 360 warnings); this was seen and not traced.
+not found, 360 warnings), traced below.
 
 The script now clocks each new flop from the leaf net of the chain flop that it precedes, so both ends of
 the new link share a leaf, and lets the detailed router decide after a congested incremental global
 route. A run with the leaf change alone (run p1 eco same leaf, commit 2d142e1, 8 threads beside the sign-off
 and CI runs) was stopped in iteration 1 of its detailed route (18,424 markers after iteration 0) to
 land, and gave no figure. The placement beside the chain flop came after it.
+
+Run p1 eco leaf and the parasitics of the new flops
+---------------------------------------------------
+
+Run p1 eco leaf is the ECO stage at commit 76cc02c (leaf of the chain flop, placement beside it) on
+the kept release 1.0 database, 12 threads. Its edit session routed every net again to 0 markers in
+62 minutes, and the extraction read -4.8 ps of hold at FF. The repair added 3 hold cells, and its
+incremental route did not converge (above), so the run was stopped in the repair stage.
+
+Its pins of new flops again had no parasitics. The release database keeps an empty module instance
+for every RTL instance (107 of them), and the timer resolves a cell name of the parasitics file
+through them; ``u_frame_status`` had none. With one created in a timing session on the same routed
+database and parasitics, the 180 STA-1648 and STA-1650 warnings were gone, and the patch read quite
+differently::
+
+    modinst: worst min slack -19.5 ps, tns -19.5 ps at the fast corner
+    u_frame_status/buffer_status0[0]$_DFFE_PP_/D    -19.52 (VIOLATED)
+    max slew  eco_u_frame_status__164_/A   320.00  403.71  -83.71 (VIOLATED)
+
+Twenty pins of the patch were over the slew limit of 320 ps, mostly on nets driven by new flops, which
+the script places beside their chain neighbour rather than beside their logic. The global-route
+estimates of the edit session had shown neither. From this run the script (commits 25aab0e, 695fd0f and 30ddfd9) creates the
+module instance, repairs slew and load on the patch with 20% and 10% margin ahead of timing, gives the
+patch's hold endpoints 40 ps of margin on global route, repairs slew and load again on extracted
+parasitics, and routes every net again when that repair adds cells.
 
 Sign-off of the full-reroute database
 -------------------------------------
