@@ -44,9 +44,8 @@ start = "build/flow/p1/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["u_output._1738_", "u_output._1739_", "u_output._1745_", "u_output._1746_", "u_output._1747_",
-  "u_output.hold8273", "u_output.hold8294", "u_output.hold8398", "u_bus_in._332_", "u_bus_in._334_",
-  "u_bus_in.hold5695", "u_bus_in._339_", "u_bus_in._340_", "u_bus_in._341_"]
-reason = "release 1.1 is a functional ECO on the routed release 1.0 database; eight excepted cells are the released input logic of u_output/word_data[31:22] and its hold cells, left without a load by the patch and removed; six u_bus_in gates on the input paths from id[0] change from SLVT to the LVT cell of the same footprint, since the ECO's full reroute took their hold margin at FF below zero (-2.3 ps)"
+  "u_output.hold8273", "u_output.hold8294", "u_output.hold8398"]
+reason = "release 1.1 is a functional ECO on the routed release 1.0 database; the excepted cells are the released input logic of u_output/word_data[31:22] and its hold cells, left without a load by the patch and removed"
 
 # ECO TARGETS, derived in the release 1.1 run record from the patch's synthesis
 [[goal]]

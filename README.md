@@ -155,8 +155,10 @@ functional ECO on the release 1.0 database, built by `make signoff` after releas
   it with the frozen settings.
 - `make eco TAG=-eco` copies the fan-in cones of the 36 new registers and of the 10 released registers
   that read them from that synthesis into the release 1.0 final database, removes the gates left without
-  a load, places, clocks, stitches and repairs only the new cells, and routes. `make eco-final views
-  TAG=-eco` writes the GDS and the hand-off views of release 1.1 into build/flow/p1-eco.
+  a load, places, clocks, stitches and repairs only the new cells, and routes every net again. `make
+  eco-final views TAG=-eco` swaps six gates on the input paths from `id[0]` for their LVT twins (same
+  footprint, no wire moved) to keep their hold margin, and writes the GDS and the hand-off views of
+  release 1.1 into build/flow/p1-eco.
 - `signoff/tdec-eco.toml` includes the same locked limits, takes its design from the copy, compares the
   ECO netlist with the patched RTL and its synthesis, and freezes ports, pins, pin order, outline,
   placement and the supply grid on M8 and M9 against the release 1.0 database.
