@@ -20,9 +20,12 @@ count from bits 25:22 and the number of frames discarded before the frame from b
 changes for the top: the ports, the pins and their order, the outline, the supply straps on M8 and M9 and
 the reserved M7 bands are those of release 1.0, and the frame timing and throughput are unchanged. The
 sign-off of the ECO configuration keeps ports, pins, pin order, outline, placement and the M8 and M9
-grid against the release 1.0 database. Release 1.1 is not signed off yet. Its views are made by ``make
-eco-final views TAG=-eco`` from the ECO database in build/flow/p1-eco and checked as for release 1.0, and
-none has been handed off. Until then the release 1.0 views and the figures below stand.
+grid against the release 1.0 database. Release 1.1 is not signed off: its sign-off (run p1 eco)
+passes every check except the ECO's own goal on nets routed again, because the ECO stage routes every
+net again. Its views are made by ``make eco-final views TAG=-eco`` from the ECO database in
+build/flow/p1-eco and checked as for release 1.0. In run p1 eco the models are within 0.30 ps of the
+block at SS, TT and FF, the pins, the M7 bands and the six standalone SDCs pass, and the abutment hold
+is +122.3 ps at FF. None has been handed off, so the release 1.0 views and the figures below stand.
 
 Views
 -----

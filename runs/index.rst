@@ -339,3 +339,26 @@ standard cell but taps.
      - n/a
      - n/a
      - release-1.1
+   * - p1 eco leaf
+     - 76cc02c (on p1 release)
+     - ECO routed (0 markers); repair's incremental route stopped by hand at 596 markers
+     - +73.6 (own extraction)
+     - 0
+     - -4.8 (own extraction, new flops without parasitics)
+     - n/a
+     - 0 (router, edit)
+     - n/a
+     - n/a
+     - release-1.1
+   * - p1 eco
+     - 30ddfd9 and 7aea266 (on p1 release)
+     - ECO with every net routed again, input hold swaps; ``make signoff`` and ``--record`` at 29e242e,
+       SIGNOFF OPEN on the ``nets_rerouted`` goal only
+     - +71.5
+     - 0
+     - +5.0
+     - 0
+     - 0 (router, sign-off routing, DRC, LVS)
+     - 61,333
+     - 9,460.0
+     - release-1.1

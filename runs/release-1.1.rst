@@ -213,56 +213,15 @@ before the fix above, and not a ``make signoff`` run::
 - Clock slew: the 12 pins over 60 ps are clock pins of new flops. A new flop is placed at the mean of its
   data connections and joins a leaf net whose buffer and registers may lie several micrometres away,
   on M2 and M3 like every leaf net. The script now places each new flop beside the chain flop whose
-  leaf it takes (legalization moved them by at most 4.3 um in a trial of the edit alone); not yet run
-  through routing.
-- No record: runs/signoff.csv has no row for the configuration until a release 1.1 database is signed
-  off with ``--record``.
+  leaf it takes (legalization moved them by at most 4.3 um in a trial of the edit alone), and in run
+  p1 eco (below) the clocks check passes.
+- No record: runs/signoff.csv had no row for the configuration yet.
 
-.. list-table::
-   :header-rows: 1
+The figures of this run stand beside those of run p1 eco below. The sign-off counts 25,437 nets as
+routed again, where the ECO session destroyed and routed 61,789: the rest came back on the same tracks.
 
-   * - figure
-     - release 1.0 (run p1 release, deca53c)
-     - run p1 eco full (defeaa1)
-   * - setup at SS, TT, FF (func)
-     - +75.0, +242.7, +316.4 ps
-     - +80.5, +242.8, +315.7 ps
-   * - hold at SS, TT, FF (func and shift)
-     - +17.6, +18.1, +1.4 ps
-     - +15.0, -5.2, -24.3 ps
-   * - shift setup at SS
-     - +7,496.5 ps
-     - +7,496.6 ps
-   * - clock slew at TT, port register skew at SS
-     - 51.6 ps, 41.6 ps
-     - 92.8 ps, 41.2 ps
-   * - placed cells, cell area, utilization
-     - 60,986, 9,417.8 um2, 55.2%
-     - 61,274, 9,453.0 um2, 55.3%
-   * - cells added, removed, resized, moved; nets routed again
-     - n/a
-     - 296, 8, 0, 0; 25,437 (sign-off ``frozen``)
-   * - power at the workload, static drop (estimates)
-     - 65.4 mW, 0.54%
-     - 65.5 mW, 0.54%
-   * - scan chains
-     - 8, seven of 1,587 and one of 1,588
-     - 8, five of 1,592 and three of 1,591 (ECO session)
-   * - bench, gate-level, coverage, mutants
-     - 11/11, 16/16, 100/100%, 28/30 and 16/20
-     - 15/15, 24/24, 100/100%, 28/30 and 16/20
-   * - wire length
-     - 436,767 um
-     - 441,177 um
-
-The sign-off counts 25,437 nets as routed again, where the ECO session destroyed and routed 61,789: the
-rest came back on the same tracks.
-
-The picture of this database, runs/release-1.1.png, is drawn by flow/image.py from its final database,
-in the colours of doc/final.png; the 296 new cells are too few to stand out at this scale.
-
-Own scripts on the same database
---------------------------------
+Own scripts on run p1 eco full
+------------------------------
 
 Run one by one from the patched copy on the database of run p1 eco full, not through
 ``scripts/signoff_own.sh`` (whose clock step reads the hand-off SPEF, which was not written), all pass:
@@ -278,6 +237,111 @@ Run one by one from the patched copy on the database of run p1 eco full, not thr
 - Four-state run of the patched RTL: passes, and fails on its planted unknown bit (run in a working
   copy of the patch).
 
+Run p1 eco
+----------
+
+Run p1 eco is the ECO stage as committed: the edit and repair sessions at commit 30ddfd9 on the kept
+release 1.0 database, 12 threads, and the input hold stage added at commit 7aea266 ahead of the fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time
+   * - edit
+     - 36 flops and 223 gates in, 8 gates out; chains five of 1,592 and three of 1,591; slew repair
+       (its margin run stopped on RSZ-3006 and it ran again without margin) and 54 hold endpoints
+       repaired with 50 hold cells; 1,531 nets of the patch, every one of 61,848 nets routed again,
+       markers 18,121, 2,187, 1,218, 31, 6, 6 and 0 after iteration 6
+     - 64 min
+   * - extraction and repair
+     - setup +71.5 ps at SS and hold +7.3 ps at FF on the project's extraction; nothing to repair,
+       0 cells added
+     - 4 min
+   * - input hold
+     - 6 gates on the paths from ``id[0]`` changed from SLVT to LVT (``u_bus_in/_332_``, ``_334_``,
+       ``hold5695``, ``_339_``, ``_340_``, ``_341_``)
+     - 1 min
+
+The 355 new cells are the 36 flops, the 223 gates of the cones, 54 hold cells and 42 buffers of the
+slew repair, against the goal of 406. The first sign-off of this database (before the input hold
+stage) read -2.3 ps of hold at FF from ``id[0]`` to ``u_bus_in/symbol_first``, a released input path
+that release 1.0 signed off at +1.4 ps and that the full reroute moved. The flow's own timer reads such
+input paths about 15 ps more favourably than sign-off (runs/release-1.0.rst), so the input hold stage
+slows every input path under 20 ps there, with gates of the same footprint so that no wire moves.
+Sign-off then read +5.0 ps on it.
+
+``make signoff THREADS=14`` on a clean clone at commit 7aea266, with every stage kept by its content
+hash, took 37 minutes:
+
+- Release 1.0: SIGNOFF PASS, 29 passed, every view check and fault test passing, own scripts 6 of 6,
+  the figures of run p1 release.
+- Release 1.1: 27 checks passed, among them slack (36 of 36), clocks, electrical, equiv, rtl, gatesim
+  24 of 24, bench 15 of 15, coverage, mutants, drc, lvs, routing and ir. Failed: frozen, which named
+  the six swapped gates as exceptions that match no change (they left the list in commit 29e242e), and
+  record (no row yet). Open: the ``nets_rerouted`` goal.
+- The view checks of release 1.1 and their fault tests pass: models within 0.30 ps at SS, TT and FF,
+  the six standalone SDCs, the 93 east and west pin pairs, the 10 M7 bands, and abutment hold +122.3 ps
+  at FF and +257.0 at SS (-177.7 ps with a neighbour clocked 300 ps late).
+- The project's own scripts pass 6 of 6 from the patched copy: scan flush of 8 chains (five of 1,592,
+  three of 1,591) in 4,840 cycles, four-state run of the patched RTL, clock insertion 334.5 ps at SS,
+  260.5 at TT and 225.7 at FF with SRAM lead +47.1 to +75.4 ps at FF (estimate), SLVT 7,755 of 61,333
+  cells (12.6%), floorplan and chains, drop 0.54% (estimate). The new flops now read their parasitics
+  (no STA-1648).
+
+``signoff run signoff/tdec-eco.toml --record -j 10`` at commit 29e242e on the same database ended in
+SIGNOFF OPEN with 28 checks passed, frozen 10 of 10 among them, and only the ``nets_rerouted`` goal
+open; its figures are in runs/signoff.csv. Sign-off counts the six gates of the input hold stage as
+resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run p1 release, deca53c)
+     - run p1 eco full (defeaa1)
+     - run p1 eco (30ddfd9, 7aea266)
+   * - setup at SS, TT, FF (func)
+     - +75.0, +242.7, +316.4 ps
+     - +80.5, +242.8, +315.7 ps
+     - +71.5, +240.4, +313.9 ps
+   * - hold at SS, TT, FF (func and shift)
+     - +17.6, +18.1, +1.4 ps
+     - +15.0, -5.2, -24.3 ps
+     - +17.4, +19.3, +5.0 ps
+   * - clock slew at TT, port register skew at SS
+     - 51.6 ps, 41.6 ps
+     - 92.8 ps, 41.2 ps
+     - 52.5 ps, 41.6 ps
+   * - placed cells, cell area, utilization
+     - 60,986, 9,417.8 um2, 55.2%
+     - 61,274, 9,453.0 um2, 55.3%
+     - 61,333, 9,460.0 um2, 55.3%
+   * - cells added, removed, resized, moved; nets routed again
+     - n/a
+     - 296, 8, 0, 0; 25,437
+     - 355, 8, 6, 0; 26,487
+   * - power at the workload, static drop (estimates)
+     - 65.4 mW, 0.54%
+     - 65.5 mW, 0.54%
+     - 65.4 mW, 0.54%
+   * - scan chains
+     - 8, seven of 1,587 and one of 1,588
+     - 8, five of 1,592 and three of 1,591
+     - 8, five of 1,592 and three of 1,591
+   * - bench, gate-level, coverage, mutants
+     - 11/11, 16/16, 100/100%, 28/30 and 16/20
+     - 15/15, 24/24, 100/100%, 28/30 and 16/20
+     - 15/15, 24/24, 100/100%, 28/30 and 16/20
+   * - wire length
+     - 436,767 um
+     - 441,177 um
+     - 443,760 um
+
+The picture of this database, runs/release-1.1.png, is drawn by flow/image.py from its final
+database, in the colours of doc/final.png; the new cells are too few to stand out at this scale.
+
 Power
 -----
 
@@ -285,8 +349,8 @@ The sign-off power figure adds ``power.macro_mw`` to what the SRAMs' kit Liberty
 counts the SRAMs twice. In run p1 release the eight macros held 30.2 mW of the 65.4 mW (per instance
 in the power check's report), and the specification's budgets add 14.0 mW. Under the specification's
 assumption, with the kit models' SRAM power taken out, release 1.0 draws 35.2 mW a copy and about
-0.56 W a row of sixteen. Run p1 eco full reads 65.5 mW, 0.1 mW more, so release 1.1 draws about 35.3 mW
-a copy (estimate). The drop stays signed off on the larger figure, which only makes it conservative.
+0.56 W a row of sixteen. Run p1 eco reads 65.42 mW against 65.36 mW, taking the kit models' SRAM
+power as unchanged, so release 1.1 also draws about 35.2 mW a copy and 0.56 W a row (estimate). The drop stays signed off on the larger figure, which only makes it conservative.
 
 ECO targets
 -----------
@@ -300,25 +364,28 @@ The configuration holds three goals, from the patch's synthesis:
 - ``nets_rerouted`` at most 1,100: the nets with a pin on a cell of the patch (about 450) and the nets
   whose wires cross a new cell (648 in run p1 eco full).
 
+The last bound rests on the placement of run p1 eco full. In run p1 eco the new flops sit beside their
+chain neighbours and the slew and hold repairs add 96 cells, so 1,075 nets cross a new or changed cell
+and the patch counts 1,531 nets: even a clean incremental route of that patch would miss the goal. The
+goal is left as derived.
+
 Release 1.0 again
 -----------------
 
 ``make signoff-release THREADS=7`` on a clean clone at commit e8ffab0, on the kept release 1.0 database,
 beside the ECO work: SIGNOFF PASS, 29 passed (not applicable: frozen, antenna, rebuilt, levels,
 faults), every view check and fault test passing, own scripts 6 of 6, 33 min. Every figure equals run
-p1 release.
+p1 release. The ``make signoff`` of run p1 eco (above) repeated this result.
 
 Open
 ----
 
-- Release 1.1 is not signed off. ``make signoff`` has not been run with the ECO stage as committed,
-  which gives each new flop the clock leaf of the chain flop that it precedes and places it beside that
-  flop; the run of the leaf change alone was stopped in its detailed route.
-- Clock slew on the new flops' clock pins (92.8 ps against 60 in run p1 eco full); the placement
-  beside the chain flop is in the script and has not been routed or signed off.
-- Incremental routing: two attempts missed (above); the stage routes every net again, so the goal on
-  ``nets_rerouted`` fails by design of the fallback.
-- The pins of the new flops had no parasitics in the project's own extraction (STA-1648); the sign-off
-  parasitics check passed on the same database. Not traced.
-- No ``--record`` or ``--release`` run of the ECO configuration and no hand-off views of release 1.1;
-  the own scripts ran one by one on run p1 eco full, not through ``make signoff``.
+- Release 1.1 is not signed off, on one item: the ECO stage routes every net again, so the
+  ``nets_rerouted`` goal fails (26,487 against 1,100), and it stays in signoff/pending. Every other
+  check of the ECO configuration passes on run p1 eco.
+- Incremental routing: two attempts on the edit and one on a three-cell repair left markers and
+  stopped on DRT-1231; the third attempt described above (kept nets without guides) was prepared and
+  not run.
+- No ``--release`` run of the ECO configuration, since it cannot pass with the goal open.
+- The power figure of release 1.1 is an estimate on the specification's SRAM budgets, as for release
+  1.0.

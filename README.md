@@ -11,7 +11,8 @@ is hardened on ASAP7 at 900 MHz with eight SRAM macros.
 Release 1.0 is **signed off**: it is the block of run p1 release, built by `make signoff` at commit
 deca53c, which ended in SIGNOFF PASS with 29 checks passed, the project's own scripts 6 of 6 and every
 view check passing. Release 1.1, which adds a frame status to the last word of every frame as a
-functional ECO on that database, is **not signed off** yet (see Release 1.1).
+functional ECO on that database, is **not signed off**: its sign-off passes every check but the ECO's
+own goal on nets routed again (see Release 1.1).
 
 ## Targets and results
 
@@ -63,7 +64,7 @@ synthesis through placement, the floorplan and scan check, the SLVT share, the s
 chain, the hold-shift classing, each of the project's own checks on a deliberately bad input, and
 `signoff run --early` on the placed database. It ends with `N passed, N failed`. CI runs `.ci/run`,
 which installs what the checks need and calls it. A dry run of `.ci/run` on a clean clone of commit
-5537edf with an empty HOME and 4 threads passed 19 of 19 checks in 21 minutes, beside an ECO run.
+29e242e with an empty HOME and 4 threads passed 19 of 19 checks in 20 minutes, beside a sign-off run.
 
 ## Tools
 
@@ -109,9 +110,10 @@ their inputs changes. It takes hours, so it stays out of CI:
 - Release 1.0 with its stages kept by their content hashes: 33 min for `make signoff-release
   THREADS=7` (the sign-off run, the view checks and the own scripts) at commit e8ffab0, beside other
   work.
-- Release 1.1 on a kept release 1.0 database: the ECO stage's edit session took 62 min on 12 threads
-  with its full detailed route (run p1 eco full, commit defeaa1; runs/release-1.1.rst), then fill,
-  GDS, views and its own sign-off run.
+- Release 1.1 on a kept release 1.0 database: the ECO stage's edit session took 64 min on 12 threads
+  with its full detailed route, and the rest of the stage 6 min (run p1 eco, commit 30ddfd9;
+  runs/release-1.1.rst). `make signoff THREADS=14` with every stage of both releases kept by its
+  content hash took 37 min on a clean clone at commit 7aea266.
 
 So a run from an empty build folder does not fit in six hours, and the release runs keep the release
 1.0 stages of an earlier empty-folder rebuild by their content hashes. The block has one level, so there is no flat timing across levels to run;
@@ -163,34 +165,51 @@ functional ECO on the release 1.0 database, built by `make signoff` after releas
   ECO netlist with the patched RTL and its synthesis, and freezes ports, pins, pin order, outline,
   placement and the supply grid on M8 and M9 against the release 1.0 database.
 
-Status of release 1.1 (runs/release-1.1.rst): **not signed off**.
+Status of release 1.1 (runs/release-1.1.rst): **not signed off**, on one item, the ECO's own goal on
+nets routed again.
 
+- Run p1 eco is the ECO stage at commit 30ddfd9 with the input hold stage of commit 7aea266, on the kept
+  release 1.0 database (edit session 64 min on 12 threads with its full detailed route, 0 router
+  markers). Cells added 355, removed 8, resized 6 (the input hold swaps), moved 0; nets routed again
+  26,487.
+- `make signoff THREADS=14` on a clean clone at commit 7aea266 (37 min, every stage kept by its content
+  hash): release 1.0 SIGNOFF PASS as before; release 1.1 passed 27 checks, with every view check and
+  fault test and the own scripts 6 of 6 passing, and failed frozen (six gates swapped to LVT listed as
+  exceptions though they are no placement change, taken out in 29e242e) and record (no row), with the
+  goal `nets_rerouted` open.
+- `signoff run signoff/tdec-eco.toml --record` on the same database at commit 29e242e: SIGNOFF OPEN,
+  28 passed, frozen 10 of 10 among them, with only the `nets_rerouted` goal open; its figures are in
+  runs/signoff.csv.
+- Open, in signoff/pending: `nets_rerouted`. Routing only the changed nets was tried twice on the edit
+  and once on a three-cell repair; each left markers and stopped on DRT-1231 (runs/release-1.1.rst), so
+  the stage routes every net again. A third attempt, with the kept nets stripped of their guides so
+  that the router cannot move them, was prepared and not run. Not run: `--release` on the ECO
+  configuration, which cannot pass with the goal open.
 - Function: on the patched copy, `signoff run signoff/tdec-eco.toml --only lock,design,bench` passes
-  (15 of 15 bench items, 12 runs, 32,348 cycles a frame as in release 1.0; CI dry run of commit
-  5537edf); the bench fails all 12 runs on the frozen RTL, only on word 78 (working copy of the patch, before it
-  was committed in 452e377; doc/verification.rst).
-- Run p1 eco full (ECO stage at commit defeaa1, every net routed again from its guides, 0 router
-  markers): its sign-off with the ECO configuration passed 26 checks, among them equiv and rtl with
-  every register proved, gate-level runs 24 of 24, DRC, LVS and routing, and failed on hold (-24.3 ps
-  at FF on 13 new scan links), clock slew (92.8 ps at TT on 12 clock pins of new flops), frozen (the
-  8 removed cells, now excepted) and record (no row yet). Figures: setup +80.5 ps at SS, cells added
-  296, removed 8, moved 0, nets routed again 25,437. With the exceptions in place, a run of frozen,
-  bench, placement, size and goals on the same database (commit 2ae2f89) passes frozen and fails only
-  the `nets_rerouted` goal. Picture of this database: runs/release-1.1.png.
-- Open, in signoff/pending: the hold of the new scan links and the clock slew of the new flops (the
-  script now clocks each new flop from the leaf of the chain flop that it precedes and places it beside
-  that flop, not yet run to sign-off), the record, and incremental routing: two attempts at routing
-  only the changed nets left markers (1,498 in run p1 eco attempt 1 and 654 in run p1 eco attempt 2,
-  working trees before defeaa1), so the stage routes every net again and the `nets_rerouted` goal of
-  1,100 fails.
-- The own scripts, run one by one on the same database (run p1 eco full, defeaa1), pass: scan flush of 8 chains (five of 1,592,
-  three of 1,591), floorplan and chains, clock insertion 333.5 ps at SS with SRAM lead +47.1 to
-  +75.5 ps at FF (estimate), SLVT 12.7%, drop 0.54% (estimate).
-- Not run yet: `make signoff` through release 1.1, `--record` and `--release` on the ECO configuration,
-  and the release 1.1 hand-off views and their checks.
+  (15 of 15 bench items, 12 runs, 32,348 cycles a frame as in release 1.0; CI); the bench fails all 12
+  runs on the frozen RTL, only on word 78 (working copy of the patch, before it was committed in
+  452e377; doc/verification.rst).
+- Hand-off set: `make eco-final views TAG=-eco` builds the GDS and views of release 1.1 from the ECO
+  database into build/flow/p1-eco, and `make check-views check-views-fault TAG=-eco` checks them
+  (passing in the run above: models within 0.30 ps, six standalone SDCs, 93 pin pairs, 10 M7 bands,
+  abutment hold +122.3 ps at FF).
 - Power: the sign-off figure counts the SRAMs twice (kit models plus the specification's budgets).
-  Under the specification's assumption a copy draws 35.2 mW in release 1.0 (run p1 release) and about
-  35.3 mW in release 1.1 (run p1 eco full), about 0.56 W a row; estimates. doc/integration.rst.
+  Under the specification's assumption a copy draws 35.2 mW in release 1.0 (run p1 release) and in
+  release 1.1 (run p1 eco), about 0.56 W a row; estimates. doc/integration.rst.
+
+| target | specification | release 1.1, run p1 eco | run |
+| --- | --- | --- | --- |
+| clock, setup | 900 MHz (1.111 ns) at SS | +71.5 ps in func at SS, +240.4 at TT, +313.9 at FF | sign-off, p1 eco, 29e242e |
+| hold | no negative slack at SS and FF | +17.4 ps at SS, +19.3 at TT, +5.0 at FF (input path from `id[3]`) | sign-off, p1 eco, 29e242e |
+| scan shift | 100 MHz | +7,493.8 ps setup at SS; 8 chains, five of 1,592 and three of 1,591, flush | sign-off, 29e242e; `scripts/scan_flush.sh`, p1 eco, 7aea266 |
+| size, utilization | at most 90,000 cells | 61,333 placed cells, 9,460.0 um2, 55.3% | sign-off, p1 eco, 29e242e |
+| static drop | 2% per rail (block budget 1%) | 0.54% VDD, 0.50% VSS at 65.4 mW, estimate | sign-off `ir`, p1 eco, 29e242e |
+| clock insertion | at most 350 ps | 334.5 ps at SS, 260.5 at TT, 225.7 at FF; SRAM lead +47.1 to +75.4 ps at FF, estimate | `scripts/check_clock.tcl`, p1 eco, 7aea266 |
+| clock slew, port register skew | 60 ps at TT; 55.6 ps | 52.5 ps; 41.6 ps at SS | sign-off `clocks`, p1 eco, 29e242e |
+| frozen | ports, pins, order, outline, placement, M8 and M9 as release 1.0 | 10 of 10, the 8 removed cells excepted | sign-off `frozen`, p1 eco, 29e242e |
+| ECO goals | cells added 406, removed 8, nets routed again 1,100 | 355, 8; **26,487 (open)** | sign-off `goals`, p1 eco, 29e242e |
+| timing models, SDC, pins, bands | as release 1.0 | within 0.30 ps; 6 SDCs; 93 pairs; 10 bands; abutment hold +122.3 ps at FF | view checks, p1 eco, 7aea266 |
+| bench, gate level, coverage, mutants | as release 1.0 | 15 of 15, 24 of 24, 100/100%, 28 of 30 and 16 of 20 | sign-off, p1 eco, 29e242e |
 
 ## Status
 
