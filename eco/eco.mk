@@ -91,4 +91,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 
 eco-final: $(BUILD)/final.gds
 
+# ROUTING ATTEMPT
+# Routes only the nets of the patch on the placed ECO database, with every other net held, and
+# reports the markers left. The ECO stage does not use its result.
+.PHONY: eco-route-attempt
+$(BUILD)/attempt.odb: $(BUILD)/eco.odb eco/snapshot.tcl eco/route_attempt.tcl
+	$(call stage,eco_snapshot,STAGE_IN=$(RELEASE)/final.odb SNAPSHOT_OUT=$(ECO_REPORTS)/release_snapshot.tcl \
+	  $(OPENROAD) eco/snapshot.tcl)
+	$(call stage,eco_attempt,STAGE_IN=$(BUILD)/edit_placed.odb SNAPSHOT_IN=$(ECO_REPORTS)/release_snapshot.tcl \
+	  STAGE_OUT=$@ REPORTS=$(ECO_REPORTS) ECO_PINS=$(ECO_REPORTS)/attempt_pins.txt $(OPENROAD) eco/route_attempt.tcl)
+
+eco-route-attempt: $(BUILD)/attempt.odb
+
 endif

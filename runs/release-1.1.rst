@@ -114,10 +114,18 @@ in the time of this session. Both ran on 12 threads after the same edit (296 new
   So the method fails on a change of three cells as well, which points at the router's handling of
   the nets that keep their wires and not at the size of the patch.
 - The detailed router routes only the unrouted nets in its first three iterations and from the fourth
-  on may rip up any net that has global-route guides, kept nets included. A third attempt, which
-  clears the guides of every kept net so that only the patch's nets can move and gives the router 15
-  iterations, was prepared on the placed database of run p1 eco leaf but not run in this session,
-  since its detailed route needs the same 30 GB as the ECO run beside it.
+  on may rip up any net that has global-route guides, kept nets included. Attempt 3
+  (``eco/route_attempt.tcl``, ``make eco-route-attempt TAG=-eco``) starts from the placed and repaired
+  patch of run p1 eco, gives the 1,531 changed and crossing nets new guides, clears the guides of the
+  60,317 nets that keep their wires so that only the patch's nets can move, and lets the router run 15
+  iterations. Its first session (12 threads) stopped on DRT-1231 at 45% of iteration 0, on the same
+  scan enable pin as every earlier session (``u_boundary/g_outer[0].g_window[6].value[1]/SE``), so
+  the error does not come from kept nets being ripped up: the pin's net keeps its wire and is never
+  routed. Its second session (14 threads), with that net added as the ECO stage would add it,
+  went from 7,381 markers after iteration 0 to 887 after iteration 1 (attempt 2: 3,492 and 708) and
+  was still in iteration 2 when this record was closed, so it gave no figure beyond that. More markers
+  after iteration 0 than in attempt 2 fit a router that may not move the kept wires; this was not
+  traced further.
 
 The stage therefore routes every net again from its global-route guides, as release 1.0's ECO stage
 does, and counts the nets of the patch apart. The requirement that an ECO reroute only the changed nets
@@ -383,9 +391,9 @@ Open
 - Release 1.1 is not signed off, on one item: the ECO stage routes every net again, so the
   ``nets_rerouted`` goal fails (26,487 against 1,100), and it stays in signoff/pending. Every other
   check of the ECO configuration passes on run p1 eco.
-- Incremental routing: two attempts on the edit and one on a three-cell repair left markers and
-  stopped on DRT-1231; the third attempt described above (kept nets without guides) was prepared and
-  not run.
+- Incremental routing: three attempts on the edit and one on a three-cell repair left markers or
+  stopped on DRT-1231 (above), so the target stays listed with its best figure: 654 markers after
+  two iterations of attempt 2.
 - No ``--release`` run of the ECO configuration, since it cannot pass with the goal open.
 - The power figure of release 1.1 is an estimate on the specification's SRAM budgets, as for release
   1.0.

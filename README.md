@@ -180,11 +180,11 @@ nets routed again.
 - `signoff run signoff/tdec-eco.toml --record` on the same database at commit 29e242e: SIGNOFF OPEN,
   28 passed, frozen 10 of 10 among them, with only the `nets_rerouted` goal open; its figures are in
   runs/signoff.csv.
-- Open, in signoff/pending: `nets_rerouted`. Routing only the changed nets was tried twice on the edit
-  and once on a three-cell repair; each left markers and stopped on DRT-1231 (runs/release-1.1.rst), so
-  the stage routes every net again. A third attempt, with the kept nets stripped of their guides so
-  that the router cannot move them, was prepared and not run. Not run: `--release` on the ECO
-  configuration, which cannot pass with the goal open.
+- Open, in signoff/pending: `nets_rerouted`. Routing only the changed nets was tried in three
+  different ways on the edit (attempt 3 with the kept nets stripped of their guides so that the router
+  cannot move them, `make eco-route-attempt TAG=-eco`) and once on a three-cell repair; each left
+  markers or stopped on DRT-1231 (runs/release-1.1.rst), so the stage routes every net again. Not run:
+  `--release` on the ECO configuration, which cannot pass with the goal open.
 - Function: on the patched copy, `signoff run signoff/tdec-eco.toml --only lock,design,bench` passes
   (15 of 15 bench items, 12 runs, 32,348 cycles a frame as in release 1.0; CI); the bench fails all 12
   runs on the frozen RTL, only on word 78 (working copy of the patch, before it was committed in
