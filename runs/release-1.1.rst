@@ -122,10 +122,11 @@ in the time of this session. Both ran on 12 threads after the same edit (296 new
   scan enable pin as every earlier session (``u_boundary/g_outer[0].g_window[6].value[1]/SE``), so
   the error does not come from kept nets being ripped up: the pin's net keeps its wire and is never
   routed. Its second session (14 threads), with that net added as the ECO stage would add it,
-  went from 7,381 markers after iteration 0 to 887 after iteration 1 (attempt 2: 3,492 and 708) and
-  was still in iteration 2 when this record was closed, so it gave no figure beyond that. More markers
-  after iteration 0 than in attempt 2 fit a router that may not move the kept wires; this was not
-  traced further.
+  went from 7,381 markers after iteration 0 to 887 after iteration 1 (attempt 2: 3,492 and 708), and
+  stopped at 746 markers at 70% of iteration 2 on DRT-1231 on the same two SI pins as attempt 2
+  (``u_slot/dec_wr_data[88]``, ``u_extrinsic/u_xb2/wr_mask_q[46]``), whose nets keep their wires.
+  So holding the kept nets neither avoids DRT-1231 nor converges faster. More markers after iteration
+  0 than in attempt 2 fit a router that may not move the kept wires; this was not traced further.
 
 The stage therefore routes every net again from its global-route guides, as release 1.0's ECO stage
 does, and counts the nets of the patch apart. The requirement that an ECO reroute only the changed nets
