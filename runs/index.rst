@@ -352,8 +352,8 @@ standard cell but taps.
      - release-1.1
    * - p1 eco
      - 30ddfd9 and 7aea266 (on p1 release)
-     - ECO with every net routed again, input hold swaps; ``make signoff`` and ``--record`` at 29e242e,
-       SIGNOFF OPEN on the ``nets_rerouted`` goal only
+     - ECO with every net routed again, input hold swaps; ``make signoff`` at 7aea266, ``--record`` at
+       29e242e, SIGNOFF OPEN on the ``nets_rerouted`` goal only
      - +71.5
      - 0
      - +5.0
@@ -361,4 +361,15 @@ standard cell but taps.
      - 0 (router, sign-off routing, DRC, LVS)
      - 61,333
      - 9,460.0
+     - release-1.1
+   * - p1 eco attempt 3 (kept nets without guides)
+     - b1d4969 (on the placed patch of p1 eco)
+     - ECO detailed route, DRT-1231 in iteration 2 at 746 markers (second session)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 746
+     - n/a
+     - n/a
      - release-1.1

@@ -75,9 +75,9 @@ release 1.0 flow, since the frozen scripts stay byte for byte as released.
 Routing the ECO
 ---------------
 
-Routing only the nets whose pins changed is the aim of an ECO, and two attempts at it did not converge
-in the time of this session. Both ran on 12 threads after the same edit (296 new cells on the second,
-37 of them hold buffers), and both read the markers of the detailed router.
+Routing only the nets whose pins changed is the aim of an ECO, and three attempts at it did not
+converge. The first two ran on 12 threads after the same edit (296 new cells on the second, 37 of them
+hold buffers), the third on the placed patch of run p1 eco (355 new cells, 12 and then 14 threads).
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +94,11 @@ in the time of this session. Both ran on 12 threads after the same edit (296 new
      - 1,050
      - 3,492, 708, 654 at 70% of iteration 2
      - DRT-1231 in iteration 2 on SI pins of released flops, in the second session
+   * - 3, as 2 with every kept net stripped of its guides (run p1 eco attempt 3, b1d4969)
+     - 1,531, then 1,532
+     - 7,381, 887, 746 at 70% of iteration 2
+     - DRT-1231 in iteration 0 of the first session, and in iteration 2 of the second on the same SI
+       pins as attempt 2
 
 - In attempt 1, most markers lay on M2 beside the new cells (308 shorts, 380 spacing, 180
   end-of-line keep-out after iteration 0), where wires of nets that were not being routed ran over the
@@ -115,7 +120,7 @@ in the time of this session. Both ran on 12 threads after the same edit (296 new
   the nets that keep their wires and not at the size of the patch.
 - The detailed router routes only the unrouted nets in its first three iterations and from the fourth
   on may rip up any net that has global-route guides, kept nets included. Attempt 3
-  (``eco/route_attempt.tcl``, ``make eco-route-attempt TAG=-eco``) starts from the placed and repaired
+  (``eco/route_attempt.tcl``, ``make eco-route-attempt TAG=-eco``, commit b1d4969) starts from the placed and repaired
   patch of run p1 eco, gives the 1,531 changed and crossing nets new guides, clears the guides of the
   60,317 nets that keep their wires so that only the patch's nets can move, and lets the router run 15
   iterations. Its first session (12 threads) stopped on DRT-1231 at 45% of iteration 0, on the same

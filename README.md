@@ -181,27 +181,31 @@ nets routed again.
   28 passed, frozen 10 of 10 among them, with only the `nets_rerouted` goal open; its figures are in
   runs/signoff.csv.
 - Open, in signoff/pending: `nets_rerouted`. Routing only the changed nets was tried in three
-  different ways on the edit (attempt 3 with the kept nets stripped of their guides so that the router
-  cannot move them, `make eco-route-attempt TAG=-eco`) and once on a three-cell repair; each left
-  markers or stopped on DRT-1231 (runs/release-1.1.rst), so the stage routes every net again. Not run:
+  different ways on the edit and once on a three-cell repair; each left markers, and all but the first
+  stopped on DRT-1231, so the stage routes every net again. The best figure is 654 markers at 70% of iteration 2
+  (run p1 eco attempt 2, working tree before defeaa1); attempt 3, with the kept nets stripped of their
+  guides so that the router cannot move them (`make eco-route-attempt TAG=-eco`, commit b1d4969, on
+  the placed patch of run p1 eco), stopped at 746 (runs/release-1.1.rst). Not run:
   `--release` on the ECO configuration, which cannot pass with the goal open.
 - Function: on the patched copy, `signoff run signoff/tdec-eco.toml --only lock,design,bench` passes
-  (15 of 15 bench items, 12 runs, 32,348 cycles a frame as in release 1.0; CI); the bench fails all 12
+  (15 of 15 bench items, 12 runs, 32,348 cycles a frame as in release 1.0; CI dry run of 29e242e, and
+  by hand at b1d4969); the bench fails all 12
   runs on the frozen RTL, only on word 78 (working copy of the patch, before it was committed in
   452e377; doc/verification.rst).
 - Hand-off set: `make eco-final views TAG=-eco` builds the GDS and views of release 1.1 from the ECO
   database into build/flow/p1-eco, and `make check-views check-views-fault TAG=-eco` checks them
-  (passing in the run above: models within 0.30 ps, six standalone SDCs, 93 pin pairs, 10 M7 bands,
-  abutment hold +122.3 ps at FF).
+  (passing in the `make signoff` of run p1 eco at 7aea266: models within 0.30 ps, six standalone SDCs,
+  93 pin pairs, 10 M7 bands, abutment hold +122.3 ps at FF).
 - Power: the sign-off figure counts the SRAMs twice (kit models plus the specification's budgets).
-  Under the specification's assumption a copy draws 35.2 mW in release 1.0 (run p1 release) and in
-  release 1.1 (run p1 eco), about 0.56 W a row; estimates. doc/integration.rst.
+  Under the specification's assumption a copy draws 35.2 mW in release 1.0 (run p1 release, deca53c)
+  and in release 1.1 (run p1 eco, sign-off at 29e242e: 65.42 mW against 65.36), about 0.56 W a row;
+  estimates. doc/integration.rst.
 
 | target | specification | release 1.1, run p1 eco | run |
 | --- | --- | --- | --- |
 | clock, setup | 900 MHz (1.111 ns) at SS | +71.5 ps in func at SS, +240.4 at TT, +313.9 at FF | sign-off, p1 eco, 29e242e |
 | hold | no negative slack at SS and FF | +17.4 ps at SS, +19.3 at TT, +5.0 at FF (input path from `id[3]`) | sign-off, p1 eco, 29e242e |
-| scan shift | 100 MHz | +7,493.8 ps setup at SS; 8 chains, five of 1,592 and three of 1,591, flush | sign-off, 29e242e; `scripts/scan_flush.sh`, p1 eco, 7aea266 |
+| scan shift | 100 MHz | +7,493.8 ps setup at SS; 8 chains, five of 1,592 and three of 1,591, flush | sign-off, p1 eco, 29e242e; `scripts/scan_flush.sh`, p1 eco, 7aea266 |
 | size, utilization | at most 90,000 cells | 61,333 placed cells, 9,460.0 um2, 55.3% | sign-off, p1 eco, 29e242e |
 | static drop | 2% per rail (block budget 1%) | 0.54% VDD, 0.50% VSS at 65.4 mW, estimate | sign-off `ir`, p1 eco, 29e242e |
 | clock insertion | at most 350 ps | 334.5 ps at SS, 260.5 at TT, 225.7 at FF; SRAM lead +47.1 to +75.4 ps at FF, estimate | `scripts/check_clock.tcl`, p1 eco, 7aea266 |
