@@ -18,6 +18,7 @@
     "rtl/tdec_boundary_store.sv",
     "rtl/tdec_control.sv",
     "rtl/tdec_output.sv",
+    "rtl/tdec_frame_status.sv",
     "rtl/tdec.sv"
   ],
   "inc": [],
@@ -54,7 +55,11 @@
       "+test=framing",
       "+test=overrun",
       "+test=drain",
-      "+test=backtoback"
+      "+test=backtoback",
+      "+test=discard",
+      "+test=saturate",
+      "+test=restart",
+      "+test=hold"
     ]
   },
   "spec": "doc/spec.rst",

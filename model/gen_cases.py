@@ -20,7 +20,7 @@ import tdec_model as model  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
-FILES = ("frames.hex", "frame_cfg.hex", "expect_p1.hex", "expect_p2.hex", "cases.txt")
+CASE_FILES = ("frames.hex", "frame_cfg.hex", "expect_p1.hex", "expect_p2.hex", "cases.txt")
 PROCESSES = 4
 SEEDS_PER_TASK = 4
 MAX_ATTEMPTS = 64
@@ -77,6 +77,132 @@ FRAMES = [
 
 def base_seed(index):
     return 1000 + 100 * index
+
+
+# TESTBENCH RUNS
+# Frame events of each testbench run, in the order the run drives them. The
+# frames named here must be those of the run in tb/tdec_tb.sv, which checks them.
+
+def configured(frame):
+    return [("control", FRAMES[frame].iterations), ("frame", frame)]
+
+
+def first_reset_frame():
+    return next(f for f, slot in enumerate(FRAMES) if slot.iterations == 12 and slot.table == "reset")
+
+
+def bench_runs():
+    runs = {}
+    runs["workload"] = [("reset",)] + [e for f in (1, 3, 4, 16, 17) for e in configured(f)]
+    runs["short"] = [("reset",)] + [e for f in (5, 13, 11, 9, 15, 8) for e in configured(f)]
+    runs["backtoback"] = [("reset",)] + [e for f in (18, 19, 20, 21) for e in configured(f)]
+
+    # control word for the second frame during the first, 0 taken as 1, a control word just after a first symbol
+    runs["config"] = [
+        ("reset",), ("control", FRAMES[6].iterations), ("frame", 6, FRAMES[22].iterations), ("frame", 22),
+        ("control", 0), ("frame", 9),
+        ("control", FRAMES[10].iterations), ("frame", 10, 15 - FRAMES[10].iterations),
+    ]
+
+    runs["reset"] = [
+        ("reset",), *configured(7)[:1], ("partial", 700), ("reset",), ("stray", 560),
+        *configured(12), *configured(23)[:1], ("partial", 400), ("reset",),
+        *configured(22), ("reset",),
+        ("frame", first_reset_frame()), *configured(9), ("reset",), *configured(17),
+    ]
+
+    runs["framing"] = [
+        ("reset",), ("stray", 100), *configured(12)[:1], ("partial", 500), *configured(15), ("stray", 40),
+        *configured(23)[:1], ("partial", model.SYMBOLS - 1), *configured(21),
+    ]
+    runs["overrun"] = [
+        ("reset",), *configured(18), *configured(7),
+        *configured(12)[:1], ("blocked",), *configured(23)[:1], ("blocked",), *configured(19),
+    ]
+    runs["drain"] = [
+        ("reset",), *configured(5), *configured(7), *configured(9), *configured(20)[:1], ("overrun",),
+        *configured(22),
+    ]
+
+    # one discard of each kind
+    runs["discard"] = [
+        ("reset",), *configured(7)[:1], ("partial", 300), ("frame", 7),
+        *configured(20), ("blocked",), *configured(22), ("overrun",), *configured(5),
+    ]
+
+    # the count saturates, then starts again from 0
+    runs["saturate"] = [("reset",), *configured(17)[:1]] + [("partial", 1)] * 70 + [
+        ("frame", 17), *configured(9)[:1], ("partial", 1), ("partial", 1), ("frame", 9),
+    ]
+
+    # discards before and after a frame abandoned in its decode, then first symbols in the first two
+    # cycles after reset
+    runs["restart"] = [("reset",), *configured(7)[:1]] + [("partial", 50)] * 3 + [("frame", 7)] + [
+        ("partial", 50)] * 3 + [("reset",), ("partial", 1), ("frame", first_reset_frame())]
+
+    # the west holds word 78 of the first frame while its buffer is refilled at another iteration count
+    runs["hold"] = [
+        ("reset",), *configured(5)[:1], ("partial", 100), ("frame", 5), *configured(13),
+        *configured(21)[:1], ("partial", 100), ("partial", 100), ("frame", 21),
+    ]
+    return runs
+
+
+def run_statuses(events):
+    """(frame, status field) of every frame that becomes full, in order."""
+    counter = model.FrameCounter()
+    full = []
+
+    def symbols(count, frame=None):
+        for _ in range(count):
+            status = counter.symbol()
+            if status is not None:
+                if frame is None:
+                    raise RuntimeError("a partial frame became full")
+                full.append((frame, model.status_field(*status)))
+
+    for event in events:
+        kind = event[0]
+        if kind == "reset":
+            counter.reset()
+        elif kind == "control":
+            counter.control(event[1])
+        elif kind == "frame":
+            counter.first_symbol()
+            if len(event) > 2:
+                counter.control(event[2])
+            symbols(model.SYMBOLS - 1, event[1])
+        elif kind == "partial":
+            counter.first_symbol()
+            symbols(event[1] - 1)
+        elif kind == "stray":
+            symbols(event[1])
+        elif kind == "blocked":
+            counter.first_symbol(buffer_free=False)
+            symbols(model.SYMBOLS - 1)
+        elif kind == "overrun":
+            counter.first_symbol()
+            symbols(model.overrun_symbol(1) - 1)
+            counter.overrun(1)
+            symbols(model.SYMBOLS - 1 - model.overrun_symbol(1))
+        else:
+            raise ValueError(f"unknown event {event}")
+    return full
+
+
+def write_statuses(folder):
+    lines = ["Word 78 status of every frame that becomes full in a testbench run, in order"
+             " (status_RUN.hex holds frame << 12 | bits 31:22)."]
+    for run, events in bench_runs().items():
+        full = run_statuses(events)
+        (folder / f"status_{run}.hex").write_text("".join(f"{f:02x}{status:03x}\n" for f, status in full))
+        frames = " ".join(f"{f}:{status & 0xF}/{status >> 4}" for f, status in full)
+        lines.append(f"run={run} frames(frame:iterations/discarded)={frames}")
+    (folder / "status.txt").write_text("\n".join(lines) + "\n")
+
+
+def output_files():
+    return CASE_FILES + ("status.txt",) + tuple(f"status_{run}.hex" for run in bench_runs())
 
 
 # DECODING
@@ -290,6 +416,7 @@ def generate(folder, processes):
         tasks = [(p, variant, seeds) for p in (1, 2) for variant in ("normal", "boundary")]
         results = {(p, variant): (words, errors) for p, variant, words, errors in pool.map(final_task, tasks)}
     summary = write_cases(folder, seeds, results)
+    write_statuses(Path(folder))
     return check_summary(summary)
 
 
@@ -305,7 +432,7 @@ def main():
         with tempfile.TemporaryDirectory() as scratch:
             problems = generate(scratch, args.processes)
             differ = []
-            for name in FILES:
+            for name in output_files():
                 mine = Path(args.out) / name
                 if not mine.exists() or not filecmp.cmp(mine, Path(scratch) / name, shallow=False):
                     differ.append(name)

@@ -27,6 +27,12 @@ KNOWN_STATE_OFFSET = 128
 
 # RESET VALUES
 RESET_TABLE = tuple(4 * k for k in range(8))
+RESET_ITERATIONS = 12
+
+# WORD 78 STATUS
+STATUS_SHIFT = 22
+DISCARD_LIMIT = 63
+LAST_DATA_BITS = INFO_BITS - 32 * (OUT_WORDS - 1)
 
 
 class MetricWidthError(AssertionError):
@@ -651,6 +657,78 @@ def table_word(table):
 
 def word_table(word):
     return [int(to_signed((word >> (6 * k)) & 0x3F, LLR_W)) for k in range(8)]
+
+
+# FRAME STATUS
+
+def status_field(iterations, discarded):
+    """Bits 31:22 of word 78, right-aligned."""
+    if not 1 <= iterations <= 15 or not 0 <= discarded <= DISCARD_LIMIT:
+        raise ValueError(f"status out of range: {iterations} iterations, {discarded} discarded")
+    return (discarded << 4) | iterations
+
+
+def last_word(data, iterations, discarded, channel):
+    """The whole 38-bit word 78 of a frame, from its decoded word and its status."""
+    if data >> LAST_DATA_BITS:
+        raise ValueError(f"word 78 data {data:08x} has bits above {LAST_DATA_BITS - 1}")
+    return ((1 << 37) | (1 << 36) | ((channel & 0xF) << 32)
+            | (status_field(iterations, discarded) << STATUS_SHIFT) | data)
+
+
+class FrameCounter:
+    """Frame events of one copy and the status each frame takes when it becomes full. Whether a buffer is
+    free and whether a loading frame meets undrained decisions depend on decode and drain times, so the
+    caller states them."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.control_iterations = RESET_ITERATIONS
+        self.discarded = 0
+        self.loading = None            # iterations of the loading frame
+        self.taken = 0
+
+    def control(self, value):
+        self.control_iterations = value & 0xF
+
+    def _discard(self):
+        self.discarded = min(self.discarded + 1, DISCARD_LIMIT)
+
+    def first_symbol(self, buffer_free=True):
+        """Returns True when a frame starts loading."""
+        if self.loading is None and not buffer_free:
+            self._discard()
+            return False
+        if self.loading is not None:
+            self._discard()
+        self.loading = max(self.control_iterations, 1)
+        self.taken = 1
+        return True
+
+    def symbol(self):
+        """Returns (iterations, discarded) when this symbol makes the frame full, else None."""
+        if self.loading is None:
+            return None
+        self.taken += 1
+        if self.taken < SYMBOLS:
+            return None
+        status = (self.loading, self.discarded)
+        self.loading = None
+        self.discarded = 0
+        return status
+
+    def overrun(self, subblocks=1):
+        """Takes symbol 5(256 - 20/P) + 4 while that buffer's last decision read is still to be granted."""
+        if self.loading is None or self.taken != overrun_symbol(subblocks):
+            raise ValueError(f"no frame at symbol {overrun_symbol(subblocks)} to lose to an overrun")
+        self.loading = None
+        self._discard()
+
+
+def overrun_symbol(subblocks):
+    return 5 * (256 - 20 // subblocks) + 4
 
 
 # CASE FILES

@@ -295,6 +295,107 @@ def test_hex_fields():
     assert model.payload_counts(model.symbol_payload(row)) == row
 
 
+def _full_frame(counter):
+    status = None
+    for _ in range(model.SYMBOLS - 1):
+        assert status is None
+        status = counter.symbol()
+    return status
+
+
+def test_status_word_layout():
+    word = model.last_word(1 << 21, 15, 63, 5)
+    assert word >> 36 == 3 and (word >> 32) & 0xF == 5
+    assert (word >> 26) & 0x3F == 63 and (word >> 22) & 0xF == 15 and word & 0x3FFFFF == 1 << 21
+    assert model.last_word(1, 1, 0, 0) == (3 << 36) | (1 << 22) | 1
+    for bad in ((0, 0), (16, 0), (1, 64)):
+        try:
+            model.status_field(*bad)
+        except ValueError:
+            continue
+        raise AssertionError(f"status {bad} accepted")
+
+
+def test_status_without_discards():
+    counter = model.FrameCounter()
+    assert counter.first_symbol()
+    assert _full_frame(counter) == (model.RESET_ITERATIONS, 0)
+    counter.control(0)
+    counter.first_symbol()
+    counter.control(7)
+    assert _full_frame(counter) == (1, 0)
+    assert counter.symbol() is None
+
+
+def test_status_discard_while_loading():
+    counter = model.FrameCounter()
+    counter.control(2)
+    counter.first_symbol()
+    for _ in range(500):
+        counter.symbol()
+    counter.control(1)
+    counter.first_symbol()
+    assert _full_frame(counter) == (1, 1)
+
+
+def test_status_discard_without_buffer():
+    counter = model.FrameCounter()
+    counter.control(1)
+    counter.first_symbol()
+    assert _full_frame(counter) == (1, 0)
+    assert not counter.first_symbol(buffer_free=False)
+    for _ in range(2000):
+        assert counter.symbol() is None
+    assert not counter.first_symbol(buffer_free=False)
+    assert counter.first_symbol()
+    assert _full_frame(counter) == (1, 2)
+
+
+def test_status_discard_on_overrun():
+    for subblocks, symbol in ((1, 1184), (2, 1234)):
+        assert model.overrun_symbol(subblocks) == symbol
+        counter = model.FrameCounter()
+        counter.first_symbol()
+        for _ in range(symbol - 1):
+            counter.symbol()
+        counter.overrun(subblocks)
+        for _ in range(model.SYMBOLS):
+            assert counter.symbol() is None
+        counter.first_symbol()
+        assert _full_frame(counter) == (model.RESET_ITERATIONS, 1)
+    try:
+        counter.overrun(1)
+    except ValueError:
+        return
+    raise AssertionError("overrun accepted at symbol 1")
+
+
+def test_status_saturates():
+    counter = model.FrameCounter()
+    for _ in range(70):
+        counter.first_symbol()
+    assert _full_frame(counter) == (model.RESET_ITERATIONS, 63)
+    for _ in range(64):
+        counter.first_symbol(buffer_free=False)
+    counter.first_symbol()
+    assert _full_frame(counter) == (model.RESET_ITERATIONS, 63)
+    counter.first_symbol()
+    counter.first_symbol()
+    assert _full_frame(counter) == (model.RESET_ITERATIONS, 1)
+
+
+def test_status_reset():
+    counter = model.FrameCounter()
+    counter.control(3)
+    for _ in range(5):
+        counter.first_symbol()
+    counter.reset()
+    assert counter.symbol() is None
+    counter.first_symbol()
+    counter.first_symbol()
+    assert _full_frame(counter) == (model.RESET_ITERATIONS, 1)
+
+
 def main():
     tests = [(name, item) for name, item in globals().items() if name.startswith("test_") and callable(item)]
     failed = 0

@@ -73,7 +73,10 @@ module tdec
   logic [7:0]   dec_addr;
   logic [255:0] dec_wr_data;
   logic [255:0] dec_rd_data;
+  logic         frame_discard;
+  logic [1:0]   frame_full;
   logic         readback_start;
+  logic         readback_buffer;
   logic         readback_req;
   logic [7:0]   readback_addr;
   logic         readback_last;
@@ -106,7 +109,10 @@ module tdec
     .dec_addr        (dec_addr),
     .dec_wr_data     (dec_wr_data),
     .dec_rd_data     (dec_rd_data),
+    .frame_discard   (frame_discard),
+    .frame_full      (frame_full),
     .readback_start  (readback_start),
+    .readback_buffer (readback_buffer),
     .readback_req    (readback_req),
     .readback_addr   (readback_addr),
     .readback_last   (readback_last),
@@ -114,6 +120,20 @@ module tdec
     .readback_valid  (readback_valid),
     .readback_data   (readback_data),
     .readback_done   (readback_done)
+  );
+
+  // FRAME STATUS
+  logic [9:0] frame_status;
+
+  tdec_frame_status u_frame_status (
+    .clk            (clk),
+    .rst            (rst),
+    .frame_discard  (frame_discard),
+    .frame_full     (frame_full),
+    .copy_iterations(copy_iterations),
+    .readback_start (readback_start),
+    .readback_buffer(readback_buffer),
+    .leaving_status (frame_status)
   );
 
   // FRAME OUTPUT
@@ -134,7 +154,8 @@ module tdec
     .readback_grant(readback_grant),
     .readback_valid(readback_valid),
     .readback_data (readback_data),
-    .readback_done (readback_done)
+    .readback_done (readback_done),
+    .frame_status  (frame_status)
   );
 
   // CONTROL

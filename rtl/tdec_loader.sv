@@ -30,8 +30,13 @@ module tdec_loader #(
   input  logic [255:0]     dec_wr_data,
   output logic [255:0]     dec_rd_data,
 
+  // FRAME STATUS
+  output logic             frame_discard,    // pulse, a loading or new frame is lost
+  output logic [1:0]       frame_full,       // pulse, buffer b took its frame's last symbol
+
   // DECISION READBACK
   output logic             readback_start,   // pulse, a decoded frame is ready to read
+  output logic             readback_buffer,  // buffer being read, valid with readback_start
   input  logic             readback_req,     // held until granted
   input  logic [7:0]       readback_addr,
   input  logic             readback_last,    // last read of the frame
@@ -75,7 +80,6 @@ module tdec_loader #(
   logic       queue_head;
   logic       readback_busy;
   logic       reads_left;
-  logic       readback_buffer;
   logic [1:0] unread;
 
   for (genvar b = 0; b < 2; b++) begin : g_unread
@@ -128,6 +132,15 @@ module tdec_loader #(
         word <= word + 8'd1;
       end
     end
+  end
+
+  // DISCARD AND FULL EVENTS
+  // A first symbol that finds a frame loading or no buffer free loses one frame, and so
+  // does a collision. Symbols ignored while no frame is loading are not counted.
+  assign frame_discard = (symbol_valid && symbol_first && (loading || free == 2'b00)) || collision;
+
+  for (genvar b = 0; b < 2; b++) begin : g_frame_full
+    assign frame_full[b] = frame_complete && load_buffer == b;
   end
 
   // PACKING REGISTER

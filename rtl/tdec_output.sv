@@ -18,7 +18,10 @@ module tdec_output #(
   input  logic         readback_grant,
   input  logic         readback_valid,
   input  logic [255:0] readback_data,
-  output logic         readback_done
+  output logic         readback_done,
+
+  // FRAME STATUS
+  input  logic [9:0]   frame_status      // discards, iterations of the frame being read
 );
 
   localparam int LANES = 2 * SUBBLOCKS;                            // outer SISOs
@@ -178,7 +181,12 @@ module tdec_output #(
   end
 
   // WORD REGISTER
+  // The status goes into the last word as it is popped. The next frame's readback, which
+  // replaces frame_status, starts only after readback_done, and so after this pop.
   logic word_clk;
+  logic final_pop;
+
+  assign final_pop = chunks_done && count <= 7'd32;
 
   tdec_clock_gate u_word_gate (
     .clk        (clk),
@@ -188,8 +196,8 @@ module tdec_output #(
   );
 
   always_ff @(posedge word_clk) begin
-    word_data <= pending[31:0];
-    word_last <= chunks_done && count <= 7'd32;
+    word_data <= {final_pop ? frame_status : pending[31:22], pending[21:0]};
+    word_last <= final_pop;
   end
 
   always_ff @(posedge clk) begin

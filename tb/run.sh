@@ -9,7 +9,7 @@ if [ "${1:-}" = "-p" ]; then
 fi
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload short config reset framing overrun drain backtoback)
+  tests=(workload short config reset framing overrun drain backtoback discard saturate restart hold)
 fi
 
 out=build/bench/p$subblocks

@@ -61,7 +61,10 @@ module tdec_tb;
   logic [47:0] symbol_mem [MAX_FRAMES * SYMBOLS];
   logic [51:0] config_mem [MAX_FRAMES];
   logic [31:0] expect_mem [MAX_FRAMES * WORDS];
+  logic [19:0] status_mem [MAX_FRAMES];      // frame in 19:12, word 78 bits 31:22 in 9:0
   int frame_count = 0;
+  int status_count = 0;
+  int status_next = 0;
 
   function automatic int iterations_of(int frame);
     int count = int'(config_mem[frame][51:48]);
@@ -120,6 +123,7 @@ module tdec_tb;
     longint max_end;
     longint first_word;
     longint last_word;
+    logic [9:0] status;
   } ticket_t;
 
   ticket_t tickets [$];
@@ -140,6 +144,15 @@ module tdec_tb;
     ticket.max_end = (complete > chain_max ? complete : chain_max) + decode_max(iterations);
     ticket.first_word = 0;
     ticket.last_word = 0;
+    ticket.status = '1;
+    if (status_next >= status_count)
+      fail($sformatf("frame %0d full, but the run's status list ends after %0d frames", frame, status_count));
+    else if (int'(status_mem[status_next][19:12]) != frame)
+      fail($sformatf("full frame %0d of the run is frame %0d, the status list expects frame %0d", status_next,
+                     frame, status_mem[status_next][19:12]));
+    else
+      ticket.status = status_mem[status_next][9:0];
+    status_next++;
     chain_min = ticket.min_end;
     chain_max = ticket.max_end;
     tickets.push_back(ticket);
@@ -168,6 +181,7 @@ module tdec_tb;
     int index;
     int frame;
     logic [31:0] expected;
+    logic [37:0] last;
 
     if (pending.size() == 0) begin
       fail($sformatf("own word %h with no frame due%s", word, dropped_match(0, word[31:0])));
@@ -185,13 +199,22 @@ module tdec_tb;
                        frame, edge_count, tickets[index].min_end));
     end
 
-    if (word[31:0] !== expected)
-      fail($sformatf("frame %0d word %0d: expected %h, got %h%s", frame, word_index, expected, word[31:0],
-                     dropped_match(word_index, word[31:0])));
-    if (word[36] !== (word_index == WORDS - 1))
-      fail($sformatf("frame %0d word %0d: last bit %b", frame, word_index, word[36]));
-    if (word_index == WORDS - 1 && word[31:22] != 0)
-      fail($sformatf("frame %0d word 78: bits 31:22 are %h", frame, word[31:22]));
+    if (word_index < WORDS - 1) begin
+      if (word[31:0] !== expected)
+        fail($sformatf("frame %0d word %0d: expected %h, got %h%s", frame, word_index, expected, word[31:0],
+                       dropped_match(word_index, word[31:0])));
+      if (word[36] !== 1'b0)
+        fail($sformatf("frame %0d word %0d: last bit %b", frame, word_index, word[36]));
+    end
+    else begin
+      last = {1'b1, 1'b1, CHANNEL, tickets[index].status, expected[21:0]};
+      if (expected[31:22] != 0)
+        fail($sformatf("frame %0d word 78 of the case file has bits 31:22 set: %h", frame, expected));
+      if (word !== last)
+        fail($sformatf("frame %0d word 78: expected %h (iterations %0d, discarded %0d), got %h (iterations %0d, discarded %0d)%s",
+                       frame, last, last[25:22], last[31:26], word, word[25:22], word[31:26],
+                       dropped_match(word_index, {10'd0, word[21:0]})));
+    end
 
     word_index++;
     if (word_index == WORDS) begin
@@ -352,6 +375,13 @@ module tdec_tb;
     end
   endtask
 
+  // A frame of random symbols that the copy never completes: a first symbol and count - 1 symbols.
+  task automatic send_partial(int count);
+    bus(transfer(FIRST, CHANNEL, random_payload()));
+    for (int t = 1; t < count; t++)
+      bus(transfer(SYMBOL, CHANNEL, random_payload()));
+  endtask
+
   task automatic send_frame(int frame, int share, output int ticket);
     send_symbols(frame, 0, SYMBOLS - 1, share);
     ticket = expect_frame(frame, sent_edge);
@@ -400,6 +430,14 @@ module tdec_tb;
       fail($sformatf("run does not set up its case: %s", text));
   endfunction
 
+  function automatic int reset_config_frame();
+    for (int f = 0; f < frame_count; f++)
+      if (iterations_of(f) == RESET_ITERATIONS && table_of(f) == RESET_TABLE)
+        return f;
+    fail("test data has no frame at the configuration after reset");
+    return 0;
+  endfunction
+
   // FRAMES FOR EACH RUN
   int workload_frames [] = '{1, 3, 4, 16, 17};
   int short_frames [] = '{5, 13, 11, 9, 15, 8};
@@ -409,6 +447,10 @@ module tdec_tb;
   int framing_frames [] = '{12, 15, 23, 21};
   int overrun_frames [] = '{18, 7, 12, 23, 19};
   int drain_frames [] = '{5, 7, 9, 20, 22};
+  int discard_frames [] = '{7, 20, 22, 5};
+  int saturate_frames [] = '{17, 9};
+  int restart_frames [] = '{7};
+  int hold_frames [] = '{5, 13, 21};
 
   // WORKLOAD
   task automatic run_workload();
@@ -525,7 +567,7 @@ module tdec_tb;
     int late_drain = reset_frames[4];
     int after_drain = reset_frames[5];
     int ticket;
-    int found = -1;
+    int found = reset_config_frame();
 
     need(in_load, 1, 2);
     need(in_decode, 1, 2);
@@ -533,10 +575,6 @@ module tdec_tb;
     need(in_drain, 1, 2);
     need(late_drain, 1, 1);
     need(after_drain, 1, 1);
-    for (int f = 0; f < frame_count && found < 0; f++)
-      if (iterations_of(f) == RESET_ITERATIONS && table_of(f) == RESET_TABLE)
-        found = f;
-    scenario(found >= 0, "a frame at the configuration after reset");
     scenario(table_of(in_drain) != RESET_TABLE, "frame reset in its drain has another table");
     watchdog = 16000 + 2 * decode_max(2) + decode_max(12) + 2 * decode_max(1);
     west_load = 30;
@@ -707,23 +745,170 @@ module tdec_tb;
     wait_all_out();
   endtask
 
+  // ONE DISCARD OF EACH KIND
+  task automatic run_discard();
+    int restarted = discard_frames[0];
+    int second = discard_frames[1];
+    int after_blocked = discard_frames[2];
+    int after_overrun = discard_frames[3];
+    int issued [4];
+
+    foreach (discard_frames[i])
+      need(discard_frames[i], 1, 1);
+    watchdog = 8000 + 5 * decode_max(1);
+    west_load = 10;
+    reset_with_traffic(8, 1'b0);
+
+    // first symbol while a frame is loading
+    send_config(restarted);
+    send_partial(300);
+    send_frame(restarted, 100, issued[0]);
+
+    // first symbol with one frame decoding and the other full
+    send_config(second);
+    send_frame(second, 100, issued[1]);
+    scenario(sent_edge + 1 < tickets[issued[0]].min_end, "first frame decoding at the blocked first symbol");
+    send_partial(200);
+    send_config(after_blocked);
+    idle_until(tickets[issued[0]].max_end);
+    send_symbols(after_blocked, 0, 499, 100);
+
+    // the west holds the second frame's words while the next frame loads into its buffer
+    scenario(tickets[issued[0]].last_word > 0, "first frame out before the west holds the bus");
+    west_load = 100;
+    send_symbols(after_blocked, 500, SYMBOLS - 1, 100);
+    issued[2] = expect_frame(after_blocked, sent_edge);
+    idle_until(tickets[issued[1]].max_end);
+    scenario(tickets[issued[1]].first_word == 0, "second frame held by the west");
+    send_partial(SYMBOLS);
+    scenario(tickets[issued[1]].first_word == 0, "second frame held until the next frame has loaded");
+    idle(100);
+    west_load = 10;
+
+    send_config(after_overrun);
+    idle_until(tickets[issued[2]].max_end);
+    send_frame(after_overrun, 100, issued[3]);
+    wait_all_out();
+  endtask
+
+  // SATURATED DISCARD COUNT
+  task automatic run_saturate();
+    int first = saturate_frames[0];
+    int second = saturate_frames[1];
+    int issued [2];
+
+    need(first, 1, 1);
+    need(second, 1, 1);
+    watchdog = 6000 + 2 * decode_max(1);
+    west_load = 30;
+    reset_with_traffic(8, 1'b0);
+
+    // 70 first symbols on consecutive cycles, each but the first discarding the frame before
+    send_config(first);
+    repeat (70)
+      send_partial(1);
+    send_frame(first, 100, issued[0]);
+
+    // the count starts again from 0
+    send_config(second);
+    send_partial(1);
+    send_partial(1);
+    send_frame(second, 100, issued[1]);
+    wait_all_out();
+  endtask
+
+  // DISCARDS AROUND A RESET
+  task automatic run_restart();
+    int abandoned = restart_frames[0];
+    int after = reset_config_frame();
+    int ticket;
+
+    need(abandoned, 1, 1);
+    watchdog = 8000 + decode_max(1) + decode_max(RESET_ITERATIONS);
+    west_load = 30;
+    reset_with_traffic(8, 1'b0);
+
+    // discards before and after a frame that a reset abandons in its decode
+    send_config(abandoned);
+    repeat (3)
+      send_partial(50);
+    send_frame(abandoned, 100, ticket);
+    repeat (3)
+      send_partial(50);
+    idle_until(tickets[ticket].complete + decode_min(iterations_of(abandoned)) / 2);
+    scenario(pending.size() == 1 && tickets[ticket].first_word == 0, "frame still decoding at reset");
+    reset_with_traffic(6, 1'b1);
+
+    // first symbols in the first two cycles after reset, at the configuration after reset
+    send_partial(1);
+    send_frame(after, 100, ticket);
+    wait_all_out();
+  endtask
+
+  // WORD 78 HELD WHILE ITS BUFFER IS REFILLED
+  task automatic run_hold();
+    int first = hold_frames[0];
+    int next = hold_frames[1];
+    int refill = hold_frames[2];
+    int issued [3];
+
+    need(first, 1, 1);
+    need(next, 2, 2);
+    need(refill, 2, 2);
+    watchdog = 8000 + decode_max(1) + 2 * decode_max(2);
+    west_load = 10;
+    reset_with_traffic(8, 1'b0);
+
+    send_config(first);
+    send_partial(100);
+    send_frame(first, 100, issued[0]);
+    send_config(next);
+    send_frame(next, 100, issued[1]);
+
+    // The hold starts three words before the end, so that no more than two of them slip through slots
+    // already on their way, and after the last decision read of the first frame.
+    send_config(refill);
+    wait_words(issued[0], WORDS - 3);
+    west_load = 100;
+    send_partial(100);
+    send_partial(100);
+    send_frame(refill, 100, issued[2]);
+    scenario(tickets[issued[0]].last_word == 0, "word 78 of the first frame waits until the refill is full");
+    scenario(tickets[issued[1]].first_word == 0, "second frame still decoding when the refill is full");
+    idle(50);
+    west_load = 10;
+    wait_all_out();
+  endtask
+
   // MAIN
   initial begin
     string test;
+    string cases;
 
+    // The case folder moves with the copy that a run is made from.
+    cases = "tests/cases";
+    void'($value$plusargs("cases=%s", cases));
     foreach (config_mem[i])
       config_mem[i] = '1;
-    $readmemh("tests/cases/frames.hex", symbol_mem);
-    $readmemh("tests/cases/frame_cfg.hex", config_mem);
+    $readmemh({cases, "/frames.hex"}, symbol_mem);
+    $readmemh({cases, "/frame_cfg.hex"}, config_mem);
     if (P == 2)
-      $readmemh("tests/cases/expect_p2.hex", expect_mem);
+      $readmemh({cases, "/expect_p2.hex"}, expect_mem);
     else
-      $readmemh("tests/cases/expect_p1.hex", expect_mem);
+      $readmemh({cases, "/expect_p1.hex"}, expect_mem);
     while (frame_count < MAX_FRAMES && config_mem[frame_count] != '1)
       frame_count++;
 
     void'($value$plusargs("test=%s", test));
-    $display("test %s, SUBBLOCKS %0d, period %.3f ns, %0d frames of data", test, P, period_ns, frame_count);
+    foreach (status_mem[i])
+      status_mem[i] = '1;
+    $readmemh($sformatf("%s/status_%s.hex", cases, test), status_mem);
+    while (status_count < MAX_FRAMES && status_mem[status_count] != '1)
+      status_count++;
+    $display("test %s, SUBBLOCKS %0d, period %.3f ns, %0d frames of data, %0d statuses", test, P, period_ns,
+             frame_count, status_count);
+    if (status_count == 0)
+      fail($sformatf("no word 78 status list for run %s", test));
 
     case (test)
       "workload": run_workload();
@@ -734,6 +919,10 @@ module tdec_tb;
       "framing": run_framing();
       "overrun": run_overrun();
       "drain": run_drain();
+      "discard": run_discard();
+      "saturate": run_saturate();
+      "restart": run_restart();
+      "hold": run_hold();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
 
@@ -741,6 +930,8 @@ module tdec_tb;
     idle(DRAIN_SLOTS);
     if (pending.size() > 0)
       fail($sformatf("%0d frames still due at the end", pending.size()));
+    if (status_next < status_count)
+      fail($sformatf("%0d frames of the status list never became full", status_count - status_next));
     finish();
   end
 

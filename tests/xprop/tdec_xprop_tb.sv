@@ -90,6 +90,16 @@ module tdec_xprop_tb;
     end
   end
 
+  // The last word carries the frame status: no discards, and the iteration count of the control
+  // word sent ahead of the frame.
+  function automatic logic [31:0] expected_word(int word);
+    logic [3:0] iterations;
+    iterations = config_mem[FRAME][51:48] == 4'd0 ? 4'd1 : config_mem[FRAME][51:48];
+    expected_word = expect_mem[FRAME * WORDS + word];
+    if (word == WORDS - 1)
+      expected_word[31:22] = {6'd0, iterations};
+  endfunction
+
   // CHECKS
   always @(negedge clk) begin
     if (edges >= RESET_CYCLES + FILL_CYCLES && (^{ib_e, ob_e, scan_out} === 1'bx)) begin
@@ -108,10 +118,9 @@ module tdec_xprop_tb;
     end
 
     if (edges >= RESET_CYCLES + FILL_CYCLES && ob_e[37] === 1'b1 && ob_e[35:32] === CHANNEL) begin
-      if (ob_e[31:0] !== expect_mem[FRAME * WORDS + words] || ob_e[36] !== (words == WORDS - 1)) begin
+      if (ob_e[31:0] !== expected_word(words) || ob_e[36] !== (words == WORDS - 1)) begin
         wrong_words++;
-        $display("cycle %0d: word %0d is %h, expected %h", edges, words, ob_e[31:0],
-                 expect_mem[FRAME * WORDS + words]);
+        $display("cycle %0d: word %0d is %h, expected %h", edges, words, ob_e[31:0], expected_word(words));
       end
       words++;
     end

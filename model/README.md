@@ -48,6 +48,17 @@ These points are not spelled out by the specification, and the model settles the
 - The tail steps 2,518 and 2,519 are decoded like the others. Their decisions are not output, and their
   extrinsics are written back as usual.
 - An iteration count of 0 in a control word is decoded as 1.
+- A frame's status counts the discards from the cycle after the previous frame became full (or after
+  reset) up to the cycle in which it becomes full. A first symbol that is discarded itself and a loading
+  frame lost to a new first symbol or to an overrun each count one. Ignored symbols count nothing.
+
+## Frame status
+
+`FrameCounter` follows the frame events of one copy (first symbols, symbols, control words, overruns
+and resets) and returns the iteration count and discard count that a frame carries in bits 31:22 of
+word 78 when it becomes full. Whether a buffer is free and whether a loading frame meets undrained
+decisions depend on decode and drain times, so the caller states them. `last_word` builds the whole
+38-bit word 78 from the decoded bits and the status.
 
 ## Faulty variants
 
@@ -70,6 +81,12 @@ versions, with Poisson counts drawn by inverse CDF and saturated at 7. Frames wi
 seeds upwards from a base of 1000 + 100 x index until the property holds at both P = 1 and P = 2, so
 the chosen seeds are deterministic. The generator then checks the whole set again and fails if a
 property is lost.
+
+It also writes `status_RUN.hex` for every testbench run: the frames that become full in that run, in
+order, each with its status (frame << 12 | bits 31:22), from the run's frame events driven through
+`FrameCounter`. `status.txt` lists the same in readable form. The events of each run are written out in
+`gen_cases.py` and must follow the run in `tb/tdec_tb.sv`, which fails when a full frame differs from
+the list.
 
 Each line of `cases.txt` gives the seed, ns, nb, iterations, table, the bit errors at each P, whether
 the P = 1 and P = 2 words differ, and at which P each faulty variant changes the words. The missing
