@@ -46,11 +46,12 @@ module tdec_output #(
 
   // PASS-THROUGH
   // The slot in west_stage was sampled together with the rst_n value now in rst_early,
-  // so no word is put into a slot of a reset cycle.
+  // so no word is put into a slot of a reset cycle. The word registers are cleared by rst,
+  // one cycle after rst_early, so insertion also waits while rst is set.
   logic [37:0] west_stage;   // placed at the west pins
   logic [37:0] east_stage;   // drives ob_e
 
-  assign insert = word_valid && !west_stage[37] && !rst_early;
+  assign insert = word_valid && !west_stage[37] && !(rst_early || rst);
 
   always_ff @(posedge clk) begin
     west_stage <= ob_w;
