@@ -60,12 +60,12 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/final.hash: $(BUILD)/eco.odb eco/hold_inputs.tcl flow/finish.tcl flow/image.py $(KIT) FORCE
+$(BUILD)/final.hash: $(BUILD)/eco.odb flow/hold_inputs.tcl flow/finish.tcl flow/image.py $(KIT) FORCE
 	$(hash)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
 	$(call stage,eco_input_hold,STAGE_IN=$(BUILD)/eco.odb SPEF_IN=$(ECO_REPORTS)/eco.spef \
-	  STAGE_OUT=$(BUILD)/held.odb REPORTS=$(ECO_REPORTS) $(OPENROAD) eco/hold_inputs.tcl)
+	  STAGE_OUT=$(BUILD)/held.odb REPORTS=$(ECO_REPORTS) $(OPENROAD) flow/hold_inputs.tcl)
 	$(call stage,finish,STAGE_IN=$(BUILD)/held.odb STAGE_OUT=$@ NETLIST_OUT=$(BUILD)/final.v \
 	  DEF_OUT=$(BUILD)/final.def $(OPENROAD) flow/finish.tcl)
 	$(call stage,image_final,STAGE_IN=$@ IMAGE=$(BUILD)/reports/final.png \

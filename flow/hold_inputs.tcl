@@ -14,8 +14,8 @@ report_slack "before input hold"
 # INPUT PATHS
 # With both corners loaded, this timer counts the input budgets from a register clocked about 15 ps
 # later at FF than the one sign-off picks, so an input path that reads under 20 ps here can miss hold
-# in sign-off (id[0] to u_bus_in/symbol_first: +12.8 ps here, -2.3 ps in sign-off after the ECO's
-# full reroute). Such paths are slowed by swapping their SLVT gates for the LVT cell of the same
+# in sign-off (id[0] to u_bus_in/symbol_first read +12.8 ps here and -2.3 ps in sign-off in run p1
+# eco). Such paths are slowed by swapping their SLVT gates for the LVT cell of the same
 # footprint and pins, which leaves every wire in place.
 set margin 20.0
 set swaps {}
