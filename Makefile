@@ -140,36 +140,16 @@ test:
 # BACK END AND WHOLE SIGN-OFF
 # Rebuilds from the RTL to GDS, then runs the sign-off command and the project's own scripts. It
 # takes hours, so it stays out of the landing checks.
-# The patched copy of release 1.1 has no eco/ of its own.
-ifneq ($(wildcard eco/eco.mk),)
-include eco/eco.mk
-endif
-ifneq ($(TAG),-eco)
 include flow/backend.mk
-endif
 include flow/views.mk
 
 # The view checks and the sign-off run read the same final database and nothing that the other
-# writes, so they run side by side, the view checks on 4 threads. Release 1.0 is signed off while
-# release 1.1 is built on its database and signed off, each on half of the threads.
-HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-
-.PHONY: signoff signoff-release signoff-eco
+# writes, so they run side by side, the view checks on 4 threads.
+.PHONY: signoff signoff-release
 signoff:
 	$(MAKE) final views THREADS=$(THREADS)
-	$(MAKE) eco-copy
-	status=0; \
-	  { $(MAKE) signoff-release THREADS=$(HALF_THREADS); echo $$? > $(BUILD)/logs/signoff_release.status; } \
-	    > $(BUILD)/logs/signoff_release.log 2>&1 & \
-	  { $(MAKE) eco-synth THREADS=$(HALF_THREADS) && $(MAKE) eco-final views TAG=-eco THREADS=$(HALF_THREADS) \
-	    && $(MAKE) signoff-eco TAG=-eco THREADS=$(HALF_THREADS); } || status=1; \
-	  wait; \
-	  echo "== release 1.0"; \
-	  cat $(BUILD)/logs/signoff_release.log; \
-	  [ "$$(cat $(BUILD)/logs/signoff_release.status)" = 0 ] || status=1; \
-	  exit $$status
+	$(MAKE) signoff-release THREADS=$(THREADS)
 
-# RELEASE 1.0
 signoff-release:
 	status=0; \
 	  { $(MAKE) check-views check-views-fault THREADS=4 > $(BUILD)/logs/check_views.log 2>&1; \
@@ -180,18 +160,4 @@ signoff-release:
 	  [ "$$(cat $(BUILD)/logs/check_views.status)" = 0 ] || { echo "view checks failed"; status=1; }; \
 	  THREADS=$(THREADS) bash scripts/signoff_own.sh $(BUILD)/final.odb build/signoff/tdec/report.json \
 	    $(BUILD)/scan.odb || status=1; \
-	  exit $$status
-
-# RELEASE 1.1
-# The project's own scripts run in the patched copy, so that the four-state run reads the patched RTL.
-signoff-eco:
-	status=0; \
-	  { $(MAKE) check-views check-views-fault TAG=-eco THREADS=4 > $(BUILD)/logs/check_views.log 2>&1; \
-	    echo $$? > $(BUILD)/logs/check_views.status; } & \
-	  signoff run signoff/tdec-eco.toml -j $(THREADS) || status=1; \
-	  wait; \
-	  cat $(BUILD)/logs/check_views.log; \
-	  [ "$$(cat $(BUILD)/logs/check_views.status)" = 0 ] || { echo "view checks failed"; status=1; }; \
-	  cd $(ECO_SRC) && THREADS=$(THREADS) bash scripts/signoff_own.sh $(CURDIR)/$(BUILD)/final.odb \
-	    $(CURDIR)/build/signoff/tdec_eco/report.json $(CURDIR)/$(RELEASE)/scan.odb || status=1; \
 	  exit $$status

@@ -45,13 +45,6 @@ check model_cases python3 model/gen_cases.py --check
 check signoff_function signoff_run signoff/tdec.toml --only lock,design,bench,coverage,mutants \
   -j "$threads" --out build/signoff/function
 
-# RELEASE 1.1, on the patched copy
-check eco_copy make eco-copy
-check eco_model_selftest bash -c "cd build/eco/src && python3 model/test_model.py"
-check eco_model_cases bash -c "cd build/eco/src && python3 model/gen_cases.py --check"
-check eco_function signoff_run signoff/tdec-eco.toml --only lock,design,bench -j "$threads" \
-  --out build/signoff/eco-function
-
 # HOLD SHIFT BETWEEN TWO EXTRACTIONS (a register missing from the clock net list must stop it)
 hold_cases=tests/cases/hold_shift
 check hold_shift python3 scripts/hold_shift.py $hold_cases/before.txt $hold_cases/after.txt \
