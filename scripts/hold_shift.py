@@ -54,7 +54,8 @@ def main():
         nets = read_pairs(sys.argv[3], str)
         missing = [pin for pin in common if pin.rsplit("/", 1)[0] not in nets]
         if missing:
-            sys.exit(f"{len(missing)} endpoints have no clock net in {sys.argv[3]}, first {missing[0]}")
+            sys.exit(f"hold_shift: FAIL, {len(missing)} endpoints have no clock net in {sys.argv[3]}, "
+                     f"first {missing[0]}")
         print()
         print_table("capture clock", common, before, after,
                     lambda pin: net_class(nets[pin.rsplit("/", 1)[0]]))

@@ -25,11 +25,21 @@ check() {
   fi
 }
 
-# A check that must fail on its deliberately bad input.
+# A fault test passes only when the check fails on its bad input with its own verdict line.
 must_fail() {
-  local name=$1
+  local verdict=$1
   shift
-  ! "$@"
+  local output
+  if output=$("$@" 2>&1); then
+    printf '%s\n' "$output"
+    echo "the check passed its bad input"
+    return 1
+  fi
+  printf '%s\n' "$output"
+  if ! grep -q -e "$verdict" <<< "$output"; then
+    echo "the check failed without the line '$verdict'"
+    return 1
+  fi
 }
 
 # Passes only when a signoff run ends with an accepted verdict and no failed check.
@@ -49,19 +59,19 @@ check signoff_function signoff_run signoff/tdec.toml --only lock,design,bench,co
 hold_cases=tests/cases/hold_shift
 check hold_shift python3 scripts/hold_shift.py $hold_cases/before.txt $hold_cases/after.txt \
   $hold_cases/clock_nets.txt
-check hold_shift_fault must_fail python3 scripts/hold_shift.py $hold_cases/before.txt \
+check hold_shift_fault must_fail "hold_shift: FAIL" python3 scripts/hold_shift.py $hold_cases/before.txt \
   $hold_cases/after.txt $hold_cases/clock_nets_missing.txt
 
 # FOUR-STATE RESET SIMULATION
 check xprop bash tests/xprop/run.sh
-check xprop_fault must_fail bash tests/xprop/run.sh +inject_x
+check xprop_fault must_fail "XPROP FAIL" bash tests/xprop/run.sh +inject_x
 
 # FLOW THROUGH PLACEMENT
 check place make place THREADS="$threads"
 check floorplan make check-floorplan THREADS="$threads"
 check floorplan_fault make check-floorplan-fault THREADS="$threads"
 check slvt env STAGE_IN=build/flow/p1/placed.odb openroad -no_init -exit scripts/check_slvt.tcl
-check slvt_fault must_fail env STAGE_IN=build/flow/p1/placed.odb SLVT_LIMIT=10 \
+check slvt_fault must_fail "check_slvt: FAIL" env STAGE_IN=build/flow/p1/placed.odb SLVT_LIMIT=10 \
   openroad -no_init -exit scripts/check_slvt.tcl
 check scan_flush bash scripts/scan_flush.sh build/flow/p1/placed.odb
 check scan_flush_fault bash tests/scan/flush_fault.sh build/flow/p1/placed.odb
