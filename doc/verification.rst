@@ -45,7 +45,11 @@ Testbench runs
    * - ``reset``
      - resets in mid-load, mid-decode and mid-drain (also during the second readback lane), a control word
        in the last reset cycle, and a 12-iteration frame whose first symbol is in the first cycle after
-       reset (R4)
+       reset (R4). Then resets of 1, 2 and 3 cycles while a decoded frame's words wait before word 0,
+       after 40 words and before word 78, with idle west slots from the first reset cycle, so that a word
+       of the abandoned frame would be seen. A table, a first symbol and a control word in the cycle of a
+       one-cycle reset are not taken, and a control word, a table and a first symbol in the first cycle
+       after it take effect.
    * - ``framing``
      - stray symbols, a frame cut short, extra symbols, a frame one symbol short
    * - ``overrun``
@@ -74,11 +78,14 @@ Every run checks continuously that ``ib_e`` is ``ib_w`` delayed by exactly 2 cyc
 copy's words, that this copy's frames are whole, in order and equal to the model's words, and that each
 frame finishes within the decode-time bounds of the interface specification. Word 78 is compared whole,
 all 38 bits, with the model's decoded bits and the run's status list, and the frames that become full must
-be those of the list, in order. A watchdog ends a hung run. With 12 runs the bench is at the limit of the
-sign-off command.
+be those of the list, in order. Every cycle in which ``rst_n`` is sampled at 0 is a reset. Its slot and
+every later one must carry no word of a frame that the reset abandoned, and the slot of a reset cycle must
+leave unchanged. A watchdog ends a hung run. With 12 runs the bench is at the limit of the sign-off
+command.
 
-In release 1.0 the eight runs took about 3.5 s of simulation together, and the same runs at P = 2
-(``tb/run.sh -p 2``, outside sign-off) all passed, with 17,253 cycles a frame in the workload.
+The twelve runs take about 5.6 s of simulation together at P = 1, and all pass at P = 2 (``tb/run.sh -p
+2``, outside sign-off). The workload gives 32,348 cycles a frame at P = 1 and 17,252 at P = 2, measured
+from first word to first word of the 12-iteration frames, between which the decoder is never idle.
 
 The bench was seen to fail on 15 faults injected one at a time into a behavioural stand-in of the block,
 before the RTL existed.
@@ -86,8 +93,8 @@ before the RTL existed.
 Frame status runs
 -----------------
 
-The release 1.1 runs were made in a working copy, with ``signoff run`` limited to ``--only design,bench``
-on the patched copy, and with ``tb/run.sh -p 2`` for P = 2.
+These runs were first made on the patched copy of release 1.1, with ``signoff run`` limited to ``--only
+design,bench``, and with ``tb/run.sh -p 2`` for P = 2. The sources now carry the frame status.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +124,21 @@ Each of these faults, injected alone into the patched RTL, was seen to fail the 
    * - blocked first symbol not counted
      - ``discard``, ``overrun``
 
-The four-state, mutant and coverage figures below are those of release 1.0.
+One-cycle reset runs
+--------------------
+
+The ``reset`` run ends with resets of 1, 2 and 3 cycles. On the RTL before the output unit waited for both
+reset registers (commit 34e2625), it fails at P = 1 and at P = 2 on the three one-cycle resets, and the
+other eleven runs pass::
+
+    BENCH FAIL: cycle 56376: own word 2597b5465b with no frame due, which is word 0 of dropped frame 7
+    BENCH FAIL: cycle 64659: own word 254a63c788 with no frame due, which is word 40 of dropped frame 20
+    BENCH FAIL: cycle 73137: own word 350040f123 with no frame due, which is word 78 of dropped frame 17
+
+The current RTL passes all 12 runs at P = 1 and P = 2. Three faults, each injected alone into a copy of
+the RTL, were seen to fail the same reset sequence while it was still a run of its own: a transfer taken
+in the reset cycle, a transfer ignored in the first cycle after reset, and a word put into the slot of
+the first reset cycle. The last one passes every other run.
 
 Four-state simulation
 ---------------------
@@ -166,8 +187,6 @@ chosen decode cycles. None changed anything at the ports, for these reasons.
 Known weaknesses
 ----------------
 
-- The bench recognises a reset only after two low samples of ``rst_n``. Resets of one to three cycles were
-  simulated outside the bench and decode correctly afterwards, but no bench run holds them.
 - The ``decoder_blocked`` assertion in ``tdec_loader`` can fire in the first cycle of a simulation from a
   random power-up state, before the internal reset is defined. Sign-off's runs do not hit it.
 - The 15-iteration overrun case of the design review does not fit the bench's time budget, so the
@@ -180,3 +199,12 @@ Known weaknesses
   Its scenario checks would flag a change in the read-ahead.
 - The E4 frame of ``restart`` decodes at 12 iterations, because a first symbol in the first cycle after
   reset leaves no cycle for a control word.
+- In the short resets of the ``reset`` run the slot just before each reset is always busy. An own word may
+  still fill that slot, so a design that wrongly refused it would not be caught.
+- No one-cycle reset falls in a decode or in a long load. The loading frame that one of them abandons has
+  50 symbols.
+- In the 2-cycle resets the table and control word sent in the reset cycles are overwritten by the next
+  frame's settings, so only the first symbol of the 3-cycle resets is checked, through the discard count.
+- The short resets assume that a frame's next word is ready after the west has held the bus for 16
+  cycles, as the interface's word rate implies. The run does not check it, although the failures of the
+  RTL of commit 34e2625 on all three one-cycle cases show that the words were waiting.

@@ -111,6 +111,18 @@ def bench_runs():
         ("frame", first_reset_frame()), *configured(9), ("reset",), *configured(17),
     ]
 
+    # resets of 1, 2 and 3 cycles, each with a decoded frame's words waiting; after the one-cycle resets a
+    # control word, a table and a first symbol in the first cycle after reset (the last with a frame loading
+    # and one discard abandoned). Packets and first symbols in reset cycles are not taken.
+    runs["reset"] += [
+        ("reset",),
+        *configured(7), ("reset",), *configured(5),
+        *configured(20), ("reset",), *configured(22),
+        *configured(17), ("partial", 50), ("partial", 50), ("reset",), ("frame", first_reset_frame()),
+        *configured(9), ("reset",), *configured(22), ("reset",), *configured(5), ("reset",),
+        *configured(20), ("reset",), *configured(7), ("reset",), *configured(9), ("reset",),
+    ]
+
     runs["framing"] = [
         ("reset",), ("stray", 100), *configured(12)[:1], ("partial", 500), *configured(15), ("stray", 40),
         *configured(23)[:1], ("partial", model.SYMBOLS - 1), *configured(21),

@@ -177,6 +177,17 @@ module tdec_tb;
     return "";
   endfunction
 
+  // A word of any dropped frame that equals an own word, the most recently dropped frame first. Word 78 is
+  // compared in its decoded bits alone, since its status field is not in the case file.
+  function automatic string dropped_any(logic [37:0] word);
+    for (int i = dropped.size() - 1; i >= 0; i--)
+      for (int w = 0; w < WORDS; w++)
+        if (word[36] ? w == WORDS - 1 && expect_mem[dropped[i] * WORDS + w][21:0] == word[21:0]
+                     : w < WORDS - 1 && expect_mem[dropped[i] * WORDS + w] == word[31:0])
+          return $sformatf(", which is word %0d of dropped frame %0d", w, dropped[i]);
+    return "";
+  endfunction
+
   function automatic void own_word(logic [37:0] word);
     int index;
     int frame;
@@ -184,7 +195,7 @@ module tdec_tb;
     logic [37:0] last;
 
     if (pending.size() == 0) begin
-      fail($sformatf("own word %h with no frame due%s", word, dropped_match(0, word[31:0])));
+      fail($sformatf("own word %h with no frame due%s", word, dropped_any(word)));
       return;
     end
 
@@ -227,20 +238,26 @@ module tdec_tb;
   endfunction
 
   // OUTPUT CHECKS, after the outputs have settled
+  int resets_seen = 0;             // resets recognised, the power-up reset included
+
   always @(negedge clk) begin
     logic [37:0] slot;
     bit in_reset;
 
     if (edge_count >= 2) begin
+      // The slot that arrived at the last edge, and the rst_n sampled at that edge. One low sample is a
+      // reset: it abandons every frame before this slot is judged, and an idle slot of a reset cycle leaves
+      // unchanged. Own words may fill slots of the cycles before the first low sample. The ob_e checks
+      // start with the slot of the third edge, inside the power-up reset of every run.
       slot = ob_seen[(edge_count - 1) % 4];
-
-      // Own words may still leave up to 2 cycles into a reset, depending on where the slot is filled.
-      in_reset = edge_count >= 3 && !rst_seen[(edge_count - 2) % 4] && !rst_seen[(edge_count - 3) % 4];
+      in_reset = edge_count >= 4 && !rst_seen[(edge_count - 1) % 4];
 
       if (ib_e !== ib_seen[(edge_count - 1) % 4])
         fail($sformatf("ib_e %h, expected %h", ib_e, ib_seen[(edge_count - 1) % 4]));
 
       if (in_reset) begin
+        if (!armed || rst_seen[(edge_count - 2) % 4])
+          resets_seen++;
         armed = 1'b1;
         abandon();
       end
@@ -276,6 +293,8 @@ module tdec_tb;
   // OUTBOUND TRAFFIC FROM THE WEST
   int west_load = 0;               // percent of slots with a valid word
   bit quiet_idle = 1'b0;           // idle words all zero instead of random
+  longint west_quiet_from = 0;     // slots sampled at edges from west_quiet_from to west_quiet_to - 1 are
+  longint west_quiet_to = 0;       // idle, whatever west_load is
 
   function automatic logic [3:0] other_channel();
     logic [3:0] channel = 4'($urandom_range(0, 14));
@@ -283,7 +302,9 @@ module tdec_tb;
   endfunction
 
   always @(negedge clk) begin
-    if ($urandom_range(0, 99) < west_load)
+    int load;
+    load = edge_count + 1 >= west_quiet_from && edge_count + 1 < west_quiet_to ? 0 : west_load;
+    if ($urandom_range(0, 99) < load)
       ob_w = {1'b1, 1'($urandom_range(0, 1)), other_channel(), 32'($urandom)};
     else if (quiet_idle)
       ob_w = '0;
@@ -451,6 +472,8 @@ module tdec_tb;
   int saturate_frames [] = '{17, 9};
   int restart_frames [] = '{7};
   int hold_frames [] = '{5, 13, 21};
+  int short_reset_frames [] = '{7, 20, 17, 9, 22, 5, 20, 7, 9};   // reset cycles 1, 2, 3, each at 3 places
+  int short_reset_after [] = '{5, 22};                            // after a control word, after a table
 
   // WORKLOAD
   task automatic run_workload();
@@ -468,9 +491,10 @@ module tdec_tb;
     stream(workload_frames, 100, 25, issued);
     wait_all_out();
 
+    // The decoder is never idle between the 12-iteration frames, so first words are a frame time apart.
     for (int i = 1; i < 4; i++)
-      if (tickets[issued[i]].last_word - tickets[issued[i - 1]].last_word > interval)
-        interval = tickets[issued[i]].last_word - tickets[issued[i - 1]].last_word;
+      if (tickets[issued[i]].first_word - tickets[issued[i - 1]].first_word > interval)
+        interval = tickets[issued[i]].first_word - tickets[issued[i - 1]].first_word;
     $display("FIGURE frame_cycles %0d", interval);
   endtask
 
@@ -880,6 +904,117 @@ module tdec_tb;
     wait_all_out();
   endtask
 
+  // SHORT RESETS
+  localparam int QUIET_SLOTS = 40;         // idle west slots from the first reset cycle on
+  localparam int MID_WORD = 40;
+
+  // Lets the words of the frame out one idle slot at a time while the west holds the bus, until count of
+  // them have left. The idle slot is that of the edge after sent_edge, which the west driver has not yet
+  // drawn. It is judged at the third negative edge from now, so idle(4) returns after that.
+  task automatic release_words(int ticket, int count);
+    for (int tries = 0; tries < 100 && pending.size() > 0 && pending[0] == ticket && word_index < count;
+         tries++) begin
+      west_quiet_from = sent_edge + 1;
+      west_quiet_to = sent_edge + 2;
+      idle(4);
+    end
+  endtask
+
+  // Brings the frame to count words out with the rest waiting for idle slots. For count 0 the west must
+  // have held the bus since before the frame became full.
+  task automatic words_waiting(int ticket, int count);
+    if (count == 0)
+      idle_until(tickets[ticket].max_end + 20);
+    else begin
+      wait_words(ticket, count - 4);
+      west_load = 100;
+      idle(8);
+      release_words(ticket, count);
+    end
+    idle(16);
+    scenario(pending.size() == 1 && pending[0] == ticket && word_index == count && tickets[ticket].last_word == 0,
+             $sformatf("frame %0d has %0d words out and the rest waiting at the reset (%0d out, %0d due)",
+                       tickets[ticket].frame, count, word_index, pending.size()));
+  endtask
+
+  // Arms a reset of the given length in the next cycles, with every west slot idle from the first reset
+  // cycle to QUIET_SLOTS cycles after the last, and busy before it as west_load has it. The caller drives
+  // the reset cycles.
+  function automatic void quiet_reset(int cycles);
+    west_quiet_from = sent_edge + 1;
+    west_quiet_to = west_quiet_from + cycles + QUIET_SLOTS;
+    reset_left = cycles;
+  endfunction
+
+  // Resets of 1, 2 and 3 cycles while a decoded frame's words wait for idle slots: before its first word,
+  // after MID_WORD words and before word 78. Every reset cycle carries a packet or a first symbol of this
+  // channel, which must not be taken. After each one-cycle reset comes, in its first cycle, a control word,
+  // a table and a first symbol, each to take effect as if no reset had been short.
+  task automatic run_short_reset();
+    int places [3] = '{0, MID_WORD, WORDS - 1};
+    int after_control = short_reset_after[0];
+    int after_table = short_reset_after[1];
+    int found = reset_config_frame();
+    int frame;
+    int ticket;
+    int resets_before = resets_seen;
+
+    foreach (short_reset_frames[i])
+      need(short_reset_frames[i], 1, 1);
+    need(after_control, 1, 1);
+    need(after_table, 1, 1);
+    scenario(table_of(after_control) == RESET_TABLE, "frame after the control word uses the table after reset");
+    scenario(table_of(after_table) != RESET_TABLE, "frame after the table uses another table");
+    watchdog = edge_count + 8000 + 12 * (2000 + decode_max(1)) + decode_max(RESET_ITERATIONS);
+    west_load = 30;
+    reset_with_traffic(8, 1'b0);
+
+    for (int cycles = 1; cycles <= 3; cycles++)
+      foreach (places[place]) begin
+        frame = short_reset_frames[3 * (cycles - 1) + place];
+        send_config(frame);
+        west_load = places[place] == 0 ? 100 : 0;
+        send_frame(frame, 100, ticket);
+        words_waiting(ticket, places[place]);
+        if (cycles == 1 && place == 2) begin
+          // a frame loading, with one discard counted, is abandoned too
+          send_partial(50);
+          send_partial(50);
+        end
+        // The west load set after the reset cycles applies once the quiet slots have passed.
+        quiet_reset(cycles);
+        if (cycles > 1) begin
+          reset_with_traffic(cycles, 1'b1);
+          west_load = 10;
+        end
+        else if (place == 0) begin
+          // a table in the reset cycle, and a control word in the first cycle after reset
+          send_table(~RESET_TABLE);
+          west_load = 10;
+          send_control(iterations_of(after_control));
+          send_frame(after_control, 100, ticket);
+        end
+        else if (place == 1) begin
+          // a first symbol in the reset cycle, and a table in the first cycle after reset
+          bus(transfer(FIRST, CHANNEL, random_payload()));
+          west_load = 10;
+          send_table(table_of(after_table));
+          send_control(iterations_of(after_table));
+          send_frame(after_table, 100, ticket);
+        end
+        else begin
+          // a control word of 1 in the reset cycle, and a first symbol in the first cycle after reset
+          send_control(1);
+          west_load = 10;
+          send_frame(found, 100, ticket);
+        end
+        wait_all_out();
+      end
+    scenario(resets_seen - resets_before == 10,
+             $sformatf("%0d resets recognised, the sequence makes 10", resets_seen - resets_before));
+    $display("short resets: %0d resets recognised by cycle %0d", resets_seen - resets_before, edge_count);
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -915,7 +1050,10 @@ module tdec_tb;
       "short": run_short();
       "backtoback": run_backtoback();
       "config": run_config();
-      "reset": run_reset();
+      "reset": begin
+        run_reset();
+        run_short_reset();
+      end
       "framing": run_framing();
       "overrun": run_overrun();
       "drain": run_drain();
