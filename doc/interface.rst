@@ -62,7 +62,7 @@ Ports
      - in
      - 8
      - south
-     - scan chain inputs
+     - scan chain inputs, ignored while ``scan_en`` is 0
    * - ``scan_out``
      - out
      - 8
@@ -120,7 +120,7 @@ other channels may come between them, and so may this channel's packets. Symbol 
 symbol taken, counting the first symbol as 0.
 
 The copy has two frame buffers. At any time each is free, loading, full (waiting for the decoder) or
-decoding. A buffer becomes free when its decoding ends, before its decoded words have left.
+decoding. A buffer becomes free in the cycle after its decoding ends, before its decoded words have left.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +129,7 @@ decoding. A buffer becomes free when its decoding ends, before its decoded words
      - outcome
    * - first symbol, a buffer free, no frame loading
      - a new frame starts loading into a free buffer, preferring one whose decisions have all been read
+       (between two free buffers that both hold unread decisions the choice is free)
    * - first symbol while a frame is loading
      - the loading frame is discarded, and the new frame starts loading into the same buffer
    * - first symbol, no buffer free and no frame loading
@@ -139,17 +140,22 @@ decoding. A buffer becomes free when its decoding ends, before its decoded words
      - ignored (this covers extra symbols after the 1,260th and the rest of a discarded frame)
    * - buffer full and the decoder idle
      - decoding starts; frames are decoded in the order they were completed
-   * - a loading frame takes symbol 5(256 - 20/P) + 4 (symbol 1,184 at P = 1, the last of word 236) while
-       the output unit has not yet been granted its last read of decisions from that buffer
+   * - a loading frame takes symbol 5(256 - 20/P) + 4 (symbol 1,184 at P = 1, the last of word 236) before
+       the slot of word 72 of the frame last decoded in its buffer
      - the loading frame is discarded, as if it had found no buffer free, and the decoded words still leave
-       in full
+       in full (if the symbol is taken after the slot of word 75 the frame is kept, and in between either
+       outcome is allowed)
 
 Decoding of a frame starts in the cycle after its 1,260th symbol is taken, or when the previous frame's
 decoding ends if that is later. A frame of I iterations takes at least 2I x 1,324 and at most
-2I x 1,364 + 200 cycles to decode at P = 1 (2I x 694 and 2I x 734 + 200 at P = 2). The decoded words are
-ready for idle slots from the end of decoding at a rate of at least one word every 3 cycles, so with an idle
-outbound bus the last word of a frame leaves within 250 cycles of the end of decoding. Frames whose first symbols are spaced at least that far apart are never discarded for want of a
-buffer. A third frame that starts while the first is decoding and the second is full is always discarded.
+2I x 1,364 + 200 cycles to decode at P = 1 (2I x 694 and 2I x 734 + 200 at P = 2). The first decoded word
+is ready for an idle slot 11 cycles after the end of decoding. The rest follow at an average of at least one
+word every 3 cycles, each ready at most 5 cycles after the previous word went out, so with an idle outbound
+bus the last word of a frame leaves within 250 cycles of the end of decoding. When a frame's decoding ends
+while the previous frame's words are still leaving, its first word is ready 10 cycles after the previous
+frame's last word went out. With an idle outbound bus, frames whose first symbols are spaced at least as far
+apart as the table below gives are never discarded for want of a buffer. A third frame that starts while the
+first is decoding and the second is full is always discarded.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +240,8 @@ conditions given there:
 
 - a first symbol while a frame is loading (the loading frame is lost)
 - a first symbol with no buffer free and no frame loading (the new frame is lost)
-- a loading frame that takes symbol 5(256 - 20/P) + 4 before the output unit has been granted its last
-  read of decisions from that buffer (the loading frame is lost)
+- a loading frame that takes symbol 5(256 - 20/P) + 4 too early, as the last row of that table gives (the
+  loading frame is lost)
 
 Symbols ignored while no frame is loading belong to no frame and count nothing.
 

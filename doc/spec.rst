@@ -241,10 +241,10 @@ A frame of I iterations takes T(I) = 2I (1,324 + L) + F cycles at P = 1, at most
 iterations that is at most 32,936 cycles, within the specification's 33,600. The RTL reaches L = 27 after an
 inner and L = 20 after an outer half-iteration, with F = 8, so a 12-iteration frame takes 32,348 cycles, or
 about 70 Mbps of information bits at 900 MHz. The workload run of the testbench measures the figure
-(FIGURE frame_cycles).
+(FIGURE frame_cycles) from first word to first word of frames between which the decoder is never idle.
 
-At P = 2 a half-iteration takes 694 + L cycles, so a frame takes about 18,400 cycles, 1.8 times the rate of
-P = 1 rather than 2. A full row of sixteen copies at P = 2 is then limited by the inbound bus, which carries
+At P = 2 a half-iteration takes 694 + L cycles, so a frame takes 1,437 I + 8 cycles, 17,252 at 12
+iterations measured in the same way, 1.88 times the rate of P = 1 rather than 2. A full row of sixteen copies at P = 2 is then limited by the inbound bus, which carries
 one symbol a cycle for all copies, to one frame per 20,160 cycles for each copy (about 112 Mbps).
 
 Memories

@@ -49,9 +49,10 @@ those figures are estimates.
 The project's own scripts on the same database (scan flush, four-state run, clock insertion and SRAM
 lead, SLVT share, floorplan, drop budget) are in runs/release-1.0.rst with their results.
 
-At P = 2 the decoder would take 17,253 cycles a frame (1.88 times P = 1), and a full row would then be
-bound by the inbound bus to one frame per 20,160 cycles a copy, about 112 Mbps each. P = 2 was built and
-simulated for these figures only (run p2, commit 885c22d, runs/mapping-and-size.rst).
+At P = 2 the decoder would take 17,252 cycles a frame at 12 iterations (1.88 times P = 1), measured by
+the workload run at P = 2 (`tb/run.sh -p 2`) from first word to first word as at P = 1, and a full row
+would then be bound by the inbound bus to one frame per 20,160 cycles a copy, about 112 Mbps each. P = 2
+was laid out only in run p2 (commit 885c22d, runs/mapping-and-size.rst).
 
 ## Test command
 
