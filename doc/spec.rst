@@ -439,7 +439,9 @@ Clocks, reset and test
 There is one clock, ``clk``. The modes are ``func`` (1.111 ns, ``scan_en`` at 0) and ``shift`` (10 ns,
 ``scan_en`` at 1). ``rst_n`` is synchronous and active low. It is registered at the south edge and
 distributed through one more register stage, and the inbound capture stages are matched to it (see the
-interface specification for the first cycle after reset).
+interface specification for the first cycle after reset). The output unit inserts no word while either
+register is set, because its word register is cleared only by the second, so a reset of one cycle drops
+the waiting word as a longer one does.
 
 All flip-flops are scanned (ASAP7 SDFH) in 8 chains, balanced to within one flop and stitched by placement.
 The scan ports are declared in the RTL, with ``scan_out`` tied low until the chains are stitched.
