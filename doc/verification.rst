@@ -154,10 +154,9 @@ netlist would treat it. The script was seen to fail (``XPROP FAIL``) with an unk
 Mutants and coverage
 --------------------
 
-``signoff run signoff/tdec.toml --only mutants,coverage`` reaches 100% of lines (1,044) and branches
-(319). Of the mutants drawn, 28 of 30 over all modules and 16 of 20 in control logic are caught, and one
-more is proved equivalent by the command. Six survivors remain. Each was simulated beside the original
-design on the same inputs, with every port and every memory write compared, including resets placed on
+In the sign-off run of run p1 release 1.2 the bench reaches 100% of lines (1,059) and branches (331). Of the mutants drawn, 28 of 30 over all modules and 16 of 20 in control logic are caught, and one
+more is proved equivalent by the command. Six survivors remain, the same six as in release 1.0. Each was
+simulated beside the original release 1.0 design on the same inputs, with every port and every memory write compared, including resets placed on
 chosen decode cycles. None changed anything at the ports, for these reasons.
 
 .. list-table::
@@ -165,7 +164,7 @@ chosen decode cycles. None changed anything at the ports, for these reasons.
 
    * - mutant
      - why no port behaviour changes
-   * - ``tdec_loader.sv:206``, ``!ready_buffer`` stuck at 0
+   * - ``tdec_loader.sv:219``, ``!ready_buffer`` stuck at 0
      - the flag of the next buffer to decode is rewritten by the next completed frame before it is read,
        because both buffers are never full at once
    * - ``tdec_slot_reader.sv:49``, ``reading`` never cleared

@@ -19,7 +19,7 @@ database) changes. All sizes, margins and layer choices are in `flow/settings.tc
 | `make cts` | clock tree, clock slew repair, SRAM clock chains, scan order, repair | `cts.odb` | 5.5 min |
 | `make route` | pin access, global route, repair, detailed route | `route.odb`, `reports/route/` | 77 min on 10 threads |
 | `make eco` | extraction, clock slew, port register skew and hold repair on extracted parasitics, detailed routing of every net once a cell changed, extraction | `eco.odb`, `reports/eco/` | 4.5 min with nothing to repair, 69 to 73 min with a full detailed route (runs p1 final and p1 release, 10 threads) |
-| `make final` | fill, final checks, netlist, DEF and GDS | `final.odb`, `final.v`, `final.gds` | 3 min |
+| `make final` | input hold swaps, fill, final checks, netlist, DEF and GDS | `held.odb`, `final.odb`, `final.v`, `final.gds` | 3 min |
 | `make views` | abstract, Liberty at SS, TT and FF, SPEF, netlists, pin order, standalone SDC per mode and corner | `views/` | 10 min |
 | `make check-views` | the abstract's M7 bands, east/west pins, standalone SDC, and the models against the block | pass or fail | |
 
@@ -180,7 +180,13 @@ every net is routed again from its global-route guides, and hold takes 10 ps mor
 (both margins from the shifts measured per capture clock net in run p1 final):
 routing only the nets of the new cells left metal spacing markers on M1 and M2 that the router did not
 reduce (runs/hold-margin-and-eco.rst). When the router stops on a pin without access points
-(DRT-1231), `flow/eco_rounds.sh` runs the session again from the routed database, at most three times. The result is extracted once more for its report. `flow/finish.tcl` places plain fillers of each
+(DRT-1231), `flow/eco_rounds.sh` runs the session again from the routed database, at most three times. The result is extracted once more for its report.
+
+With both corners loaded, the flow counts input budgets at FF from a register clocked about 15 ps later
+than the one that sign-off picks with one corner, so it overrates the hold of input paths.
+`flow/hold_inputs.tcl` therefore takes every input path under 20 ps of hold at FF on the ECO stage's
+extraction and swaps its SLVT gates for the LVT cells of the same footprint and pins, which moves no wire.
+`flow/finish.tcl` places plain fillers of each
 Vt, and `make final` streams the GDS with KLayout.
 
 ## Hand-off views
