@@ -7,25 +7,56 @@ its east edge, so the copies connect to each other by abutment and the top route
 The top supplies the clock, the reset, the scan ports and the channel number strap at the south edge of
 every copy, joins the supply straps on M9 and may route its own buses on M7 through the reserved bands.
 
-The block is signed off as release 1.0. Figures come from run p1 release (commit deca53c, the release
-run) unless another run is named, and every figure on an SRAM path is an estimate because the SRAM
-models are typical-only (see Estimates).
+The top holds release 1.0, which is signed off. Figures come from run p1 release (commit deca53c, the
+release 1.0 run) unless another run is named, and every figure on an SRAM path is an estimate because
+the SRAM models are typical-only (see Estimates).
 
-Release 1.1
------------
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - what it adds
+     - layout
+     - sign-off
+   * - 1.0
+     - the decoder
+     - run p1 release (commit deca53c)
+     - SIGNOFF PASS
+   * - 1.1
+     - the frame status in bits 31:22 of word 78
+     - functional ECO on the release 1.0 database (run p1 eco)
+     - not signed off (the ECO's goal on nets routed again)
+   * - 1.2
+     - no word of an abandoned frame after a one-cycle reset
+     - new run p1 release 1.2 (commit ec434fb)
+     - not signed off (hold at FF on one scan input path, clock slew on 8 pins, data slew on 16 pins,
+       SRAM clock lead under 40 ps at FF on 4 pins)
+
+Release 1.0 and release 1.1 carry a fault in the output unit. After a reset in which ``rst_n`` is sampled
+at 0 in exactly one cycle, the first idle slot after the reset can carry the next word of the frame that
+the reset abandoned, with the valid bit set and this copy's channel. A receiver then takes that word as
+the first word of the channel's next frame, and that frame is lost. Resets of two cycles or more are not
+affected, so a top that keeps a release 1.0 copy must hold ``rst_n`` low for at least two cycles. Release
+1.2 has no such restriction (interface specification, Reset).
 
 Release 1.1 puts a frame status in bits 31:22 of word 78 of every frame, which release 1.0 sends at 0
-(interface specification, Frame status). Software that reads the outbound bus can take the iteration
-count from bits 25:22 and the number of frames discarded before the frame from bits 31:26. Nothing else
-changes for the top: the ports, the pins and their order, the outline, the supply straps on M8 and M9 and
-the reserved M7 bands are those of release 1.0, and the frame timing and throughput are unchanged. The
-sign-off of the ECO configuration keeps ports, pins, pin order, outline, placement and the M8 and M9
-grid against the release 1.0 database. Release 1.1 is not signed off: its sign-off (run p1 eco)
-passes every check except the ECO's own goal on nets routed again, because the ECO stage routes every
-net again. Its views are made by ``make eco-final views TAG=-eco`` from the ECO database in
-build/flow/p1-eco and checked as for release 1.0. In run p1 eco the models are within 0.30 ps of the
-block at SS, TT and FF, the pins, the M7 bands and the six standalone SDCs pass, and the abutment hold
-is +122.3 ps at FF. None has been handed off, so the release 1.0 views and the figures below stand.
+(interface specification, Frame status), and release 1.2 keeps it. Software that reads the outbound bus
+can take the iteration count from bits 25:22 and the number of frames discarded before the frame from
+bits 31:26. The frame timing and throughput are the same in every release.
+
+The ports, their pin positions, layers and order, the die width, the supply strap pitch on M8 and M9 and
+the reserved M7 bands come from the same floorplan script and settings in all three releases. The die
+height follows the synthesized cell area, so release 1.2 is 240.0 by 149.31 um, one row (0.27 um) lower
+than release 1.0's 149.58 um, and its M9 straps end 0.27 um lower. A row of release 1.2 copies is
+therefore 0.27 um shorter. The release 1.2 views pass the same checks as release 1.0's (see Views): the
+models are within 0.38 ps of the block at SS, TT and FF, the six standalone SDCs, the 93 pin pairs and
+the 10 M7 bands pass. The abutment hold of two release 1.2 copies is +73.3 ps at FF and +172.0 ps at SS
+(release 1.0: +124.4 and +258.8), so the top may clock a release 1.2 copy at most 73 ps later than its
+west neighbour (run p1 release 1.2, view checks at commit 7b3833d). Its 12,733 scan flops form five
+chains of 1,592 and three of 1,591, and all eight flushed on its final netlist.
 
 Views
 -----

@@ -373,3 +373,15 @@ standard cell but taps.
      - n/a
      - n/a
      - release-1.1
+   * - p1 release 1.2
+     - ec434fb (RTL 182cdb4), sign-off at 7b3833d
+     - new layout with the one-cycle reset fix and the frame status, empty build folder; ``--record``:
+       SIGNOFF FAIL on slack (hold at FF), clocks (slew at TT) and electrical (slew at SS)
+     - +77.0
+     - 0
+     - -4.7
+     - 0
+     - 0 (router, sign-off routing, kit deck in 72 of 360 windows, LVS)
+     - 60,826
+     - 9,424.1
+     - release-1.2
