@@ -49,9 +49,9 @@ bits 31:26. The frame timing and throughput are the same in every release.
 
 The ports, their pin positions, layers and order, the die width, the supply strap pitch on M8 and M9 and
 the reserved M7 bands come from the same floorplan script and settings in all three releases. The die
-height follows the synthesized cell area, so release 1.2 is 240.0 by 149.31 um, one row (0.27 um) lower
-than release 1.0's 149.58 um, and its M9 straps end 0.27 um lower. A row of release 1.2 copies is
-therefore 0.27 um shorter. The release 1.2 views pass the same checks as release 1.0's (see Views): the
+height follows the synthesized cell area, so release 1.2 is 240.0 by 149.31 um, one placement row
+(0.27 um) less than the 149.58 um of releases 1.0 and 1.1, and its M9 straps end 0.27 um lower. A row of
+sixteen release 1.2 copies is 0.27 um less tall. The release 1.2 views pass the same checks as release 1.0's (see Views): the
 models are within 0.38 ps of the block at SS, TT and FF, the six standalone SDCs, the 93 pin pairs and
 the 10 M7 bands pass. The abutment hold of two release 1.2 copies is +73.3 ps at FF and +172.0 ps at SS
 (release 1.0: +124.4 and +258.8), so the top may clock a release 1.2 copy at most 73 ps later than its
