@@ -73,8 +73,7 @@ fault tests of the project's own checks, and `signoff run --early` on the placed
 runs its check on a deliberately bad input and passes only when the check fails with its own verdict line
 (the floorplan, SLVT share, scan flush, hold-shift and four-state checks). It ends with `N passed, N
 failed`. CI runs `.ci/run`, which installs what the checks need and calls it. A dry run of `.ci/run` on a
-clean clone of commit 7b3833d with an empty HOME and 3 threads passed 15 of 15 checks in 33 minutes,
-beside a layout run on 12 threads.
+clean clone of commit 8ead617 with an empty HOME and 8 threads passed 15 of 15 checks in 32 minutes.
 
 ## Tools
 
