@@ -34,7 +34,7 @@ specification's SRAM budgets, so those figures are estimates.
 | hold | no negative slack at SS and FF, 8 ps uncertainty | **-4.7 ps at FF** on `scan_in[4]` to the first flop of chain 4, +0.7 at TT, +4.6 at SS (open) | sign-off, p1 release 1.2, 7b3833d |
 | scan shift | 100 MHz | +7,587.7 ps setup at SS; hold as in func | sign-off, p1 release 1.2, 7b3833d |
 | throughput | at most 33,600 cycles a frame at 12 iterations | 32,348 cycles (about 70 Mbps) | sign-off bench `workload`, p1 release 1.2, 7b3833d |
-| size | about 45,000 placed cells, at most 90,000 | 55,087 synthesized, 60,826 after routing without taps and fill | sign-off and final stage, p1 release 1.2 |
+| size | about 45,000 placed cells, at most 90,000 | 55,087 synthesized, 60,826 after routing without taps and fill | sign-off at 7b3833d and final stage at ec434fb, p1 release 1.2 |
 | utilization | 53% at the floorplan | 55.3% routed (cells and macros over the core) | final stage, p1 release 1.2, ec434fb |
 | outline | about 3:2, long side east-west | 240.0 x 149.31 um (1.61), 35,834 um2 | sign-off, p1 release 1.2, 7b3833d |
 | static drop | 2% per rail (block budget 1%) | 0.52% VDD, 0.52% VSS at 65.6 mW, estimate | sign-off `ir`, p1 release 1.2, 7b3833d |
@@ -58,9 +58,9 @@ flops, three of 1,591), the four-state run, SLVT share (14.0%), floorplan and pi
 against 1%). The clock script failed on the SRAM lead (runs/release-1.2.rst).
 
 At P = 2 the decoder would take 17,252 cycles a frame at 12 iterations (1.88 times P = 1), measured by
-the workload run at P = 2 (`tb/run.sh -p 2`) from first word to first word as at P = 1, and a full row
-would then be bound by the inbound bus to one frame per 20,160 cycles a copy, about 112 Mbps each. P = 2
-was laid out only in run p2 (commit 885c22d, runs/mapping-and-size.rst).
+the workload run at P = 2 (`tb/run.sh -p 2` at commit b570a3d) from first word to first word as at P = 1, and a full row
+would then be bound by the inbound bus to one frame per 20,160 cycles a copy, about 112 Mbps each (derived in
+runs/mapping-and-size.rst with run p2, commit 885c22d, the only run that laid out P = 2).
 
 ## Test command
 
@@ -132,7 +132,8 @@ record is runs/release-1.2.rst.
   electrical (slew at SS on 16 pins) failing. Bench, gate-level runs, equivalence, RTL comparison,
   setup at every corner in both modes, routing, DRC and LVS passed.
 - Open, in signoff/pending: those three checks, each with its cause. The project's clock script also
-  fails: 4 SRAM clock pins lead the mean register arrival by 37.4 to 39.8 ps at FF, against the 40 ps
+  fails: 4 SRAM clock pins lead the mean register arrival by 37.4 to 39.8 ps at FF (own scripts at
+  7b3833d on the run's database), against the 40 ps
   that the SRAMs' input hold needs (estimate, typical-only SRAM views; sign-off's hold check of the SRAM
   pins passed). Not run: `--release`, and an ECO for these items.
 - Hand-off set: `make final` builds the GDS (build/flow/p1/final.gds) and `make views` the rest into
@@ -181,9 +182,9 @@ is signed off; release 1.2 is not (see Release 1.2).
 Known weaknesses, listed rather than fixed:
 
 - Routing only the changed nets in the ECO stage did not converge, so the stage routes every net again
-  (75 min in run p1 release 1.2).
+  (75 min in run p1 release 1.2, commit ec434fb).
 - The flow times input hold at FF from a later reference register than sign-off (14.8 ps in run p1
-  release, 28.3 ps in run p1 release 1.2), so neither the ECO stage nor the input hold stage sees some
+  release at deca53c, 28.3 ps in run p1 release 1.2 at ec434fb), so neither the ECO stage nor the input hold stage sees some
   short input paths. That is the hold failure of release 1.2.
 - The ECO stage leaves a leaf clock net unsplit when one more stage would take its registers past
   345 ps of insertion at SS, and no stage repairs data slew after the route stage. Those are the two
