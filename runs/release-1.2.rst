@@ -98,7 +98,9 @@ views, in 22 minutes::
     N/A   record       13 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL tdec (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The shift mode fails on the same pins. Every other check passed: lock, size, structure, design, bench
+The shift mode fails on the same pins. With those six items in signoff/pending, ``signoff run
+signoff/tdec.toml --only slack,clocks,electrical -j 14`` on the same database at commit 95fd890 marked
+each of them open and found no other failure and no unmatched row (OPEN on all three checks). Every other check passed: lock, size, structure, design, bench
 (15 of 15 items), placement, crossings, coverage (100% of 1,059 lines and 331 branches), grid, equiv,
 lvs, macros, corners, power, gatesim (24 of 24), exceptions, constrained, sdc, ir, routing (0 opens,
 shorts or rule violations), rtl (every register proved), mutants (28 of 30, 16 of 20 in control), drc
