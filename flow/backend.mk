@@ -4,7 +4,7 @@ MACRO_LEFS := $(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x6
 CELL_LEFS := $(foreach tag,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 CELL_GDS := $(foreach tag,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-.PHONY: cts route eco finish gds final
+.PHONY: cts route eco signoff_eco finish gds final
 
 # CLOCK TREE
 $(BUILD)/cts.hash: $(PLACED) flow/cts.tcl flow/restitch.tcl flow/clock_slew.tcl $(KIT) constraints/flow.sdc FORCE
@@ -49,14 +49,46 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 
 eco: $(BUILD)/eco.odb
 
+# SIGN-OFF VIEW ECO
+# held.odb differs from eco.odb only by cells of the same footprint, so eco.spef serves for it. The
+# targets are found in one session for each corner, and what is left is listed after the repair.
+SIGNOFF_ECO := $(BUILD)/reports/signoff_eco
+signoff_targets = CORNER=$(1) MODE=func STAGE_IN=$(2) SPEF_IN=$(3) TARGETS=$(SIGNOFF_ECO)/$(4) \
+  $(OPENROAD) flow/signoff_eco.tcl
+
+$(BUILD)/signoff_eco.hash: $(BUILD)/eco.odb flow/hold_inputs.tcl flow/signoff_eco.tcl flow/eco_rounds.sh \
+    flow/extract.tcl flow/reporting.tcl $(KIT) constraints/flow.sdc constraints/func.sdc /opt/signoff/sdc.tcl FORCE
+	$(hash)
+
+$(BUILD)/signoff_eco.odb: $(BUILD)/signoff_eco.hash
+	$(call stage,input_hold,STAGE_IN=$(BUILD)/eco.odb SPEF_IN=$(ECO_REPORTS)/eco.spef \
+	  STAGE_OUT=$(BUILD)/held.odb REPORTS=$(ECO_REPORTS) $(OPENROAD) flow/hold_inputs.tcl)
+	rm -rf $(SIGNOFF_ECO)
+	mkdir -p $(SIGNOFF_ECO)
+	$(call stage,signoff_targets_FF,$(call signoff_targets,FF,$(BUILD)/held.odb,$(ECO_REPORTS)/eco.spef,targets))
+	$(call stage,signoff_targets_SS,$(call signoff_targets,SS,$(BUILD)/held.odb,$(ECO_REPORTS)/eco.spef,targets))
+	$(call stage,signoff_targets_TT,$(call signoff_targets,TT,$(BUILD)/held.odb,$(ECO_REPORTS)/eco.spef,targets))
+	$(call stage,signoff_eco,STAGE_IN=$(BUILD)/held.odb SPEF_IN=$(ECO_REPORTS)/eco.spef \
+	  TARGETS=$(SIGNOFF_ECO)/targets STAGE_OUT=$(BUILD)/signoff_eco.odb REPORTS=$(SIGNOFF_ECO) \
+	  ECO_PINS=$(SIGNOFF_ECO)/no_access_pins.txt ECO_LOG=$(BUILD)/logs/signoff_eco.log \
+	  bash flow/eco_rounds.sh $(OPENROAD) flow/signoff_eco.tcl)
+	$(call stage,extract_signoff_eco,STAGE_IN=$(BUILD)/signoff_eco.odb SPEF_OUT=$(SIGNOFF_ECO)/signoff_eco.spef \
+	  LABEL="after signoff eco" $(OPENROAD) flow/extract.tcl)
+	$(call stage,signoff_left_FF,$(call signoff_targets,FF,$@,$(SIGNOFF_ECO)/signoff_eco.spef,left))
+	$(call stage,signoff_left_SS,$(call signoff_targets,SS,$@,$(SIGNOFF_ECO)/signoff_eco.spef,left))
+	$(call stage,signoff_left_TT,$(call signoff_targets,TT,$@,$(SIGNOFF_ECO)/signoff_eco.spef,left))
+	@grep -h "FLW-07[78]" $(BUILD)/logs/signoff_eco.log
+	@echo "signoff eco: targets left"
+	@cat $(SIGNOFF_ECO)/left/*.txt
+
+signoff_eco: $(BUILD)/signoff_eco.odb
+
 # FILL AND FINAL CHECKS
-$(BUILD)/final.hash: $(BUILD)/eco.odb flow/hold_inputs.tcl flow/finish.tcl flow/image.py $(KIT) FORCE
+$(BUILD)/final.hash: $(BUILD)/signoff_eco.odb flow/finish.tcl flow/image.py $(KIT) FORCE
 	$(hash)
 
 $(BUILD)/final.odb: $(BUILD)/final.hash
-	$(call stage,input_hold,STAGE_IN=$(BUILD)/eco.odb SPEF_IN=$(ECO_REPORTS)/eco.spef \
-	  STAGE_OUT=$(BUILD)/held.odb REPORTS=$(ECO_REPORTS) $(OPENROAD) flow/hold_inputs.tcl)
-	$(call stage,finish,STAGE_IN=$(BUILD)/held.odb STAGE_OUT=$@ NETLIST_OUT=$(BUILD)/final.v \
+	$(call stage,finish,STAGE_IN=$(BUILD)/signoff_eco.odb STAGE_OUT=$@ NETLIST_OUT=$(BUILD)/final.v \
 	  DEF_OUT=$(BUILD)/final.def $(OPENROAD) flow/finish.tcl)
 	$(call stage,image_final,STAGE_IN=$@ IMAGE=$(BUILD)/reports/final.png \
 	  openroad -python -no_init -threads $(THREADS) -exit flow/image.py)
