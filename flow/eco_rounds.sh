@@ -1,7 +1,7 @@
 #!/bin/bash
-# Runs an ECO session (flow/eco.tcl or flow/signoff_eco.tcl, given with its environment as the
-# arguments) and, when the router stopped on a pin without access points (exit status 3, the pins
-# listed in ECO_PINS), runs it again from its input database, at most three times.
+# Runs the ECO session (flow/eco.tcl, given with its environment as the arguments) and, when the
+# router stopped on a pin without access points (exit status 3, the pins listed in ECO_PINS), runs
+# it again from the routed database, at most three times.
 set -u
 rm -f "$ECO_PINS"
 for session in 1 2 3; do

@@ -284,7 +284,7 @@ check_placement -verbose
 # ROUTING
 # Every routed net is routed again from its global-route guides, because routing only the nets of
 # changed cells left spacing markers that did not clear (eco.tcl). The router can stop on a pin
-# without an access point (DRT-1231); flow/eco_rounds.sh then runs the session again.
+# without an access point (DRT-1231), and flow/eco_rounds.sh then runs the session again.
 set nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
