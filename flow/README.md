@@ -19,7 +19,8 @@ database) changes. All sizes, margins and layer choices are in `flow/settings.tc
 | `make cts` | clock tree, clock slew repair, SRAM clock chains, scan order, repair | `cts.odb` | 5.5 min |
 | `make route` | pin access, global route, repair, detailed route | `route.odb`, `reports/route/` | 77 min on 10 threads |
 | `make eco` | extraction, clock slew, port register skew and hold repair on extracted parasitics, detailed routing of every net once a cell changed, extraction | `eco.odb`, `reports/eco/` | 4.5 min with nothing to repair, 69 to 73 min with a full detailed route (runs p1 final and p1 release, 10 threads) |
-| `make final` | input hold swaps, fill, final checks, netlist, DEF and GDS | `held.odb`, `final.odb`, `final.v`, `final.gds` | 3 min |
+| `make signoff_eco` | input hold swaps, the misses of sign-off's one-corner view found and repaired, detailed routing of every net, extraction | `held.odb`, `signoff_eco.odb`, `reports/signoff_eco/` | see runs/release-1.2.rst |
+| `make final` | fill, final checks, netlist, DEF and GDS | `final.odb`, `final.v`, `final.gds` | 3 min |
 | `make views` | abstract, Liberty at SS, TT and FF, SPEF, netlists, pin order, standalone SDC per mode and corner | `views/` | 10 min |
 | `make check-views` | the abstract's M7 bands, east/west pins, standalone SDC, and the models against the block | pass or fail | |
 
@@ -186,6 +187,17 @@ With both corners loaded, the flow counts input budgets at FF from a register cl
 than the one that sign-off picks with one corner, so it overrates the hold of input paths.
 `flow/hold_inputs.tcl` therefore takes every input path under 20 ps of hold at FF on the ECO stage's
 extraction and swaps its SLVT gates for the LVT cells of the same footprint and pins, which moves no wire.
+
+Sign-off times each corner alone, so `flow/signoff_eco.tcl` first runs one session for each corner
+with the functional constraints and lists what sign-off would fail or nearly fail: hold misses at
+FF, SRAM clock pins that lead the register mean by less than 43 ps at FF, nets with a load over
+300 ps of slew at SS, and leaf clock nets with a register clock pin over 55 ps at TT. An FF session
+then moves the driver of each slow leaf clock net to the centre of its loads, so that the long wire
+is on the buffered net above it on the clock layers and no stage is added; puts a buffer half way
+along each slow data net; takes the second repeater out of each SRAM clock chain that leads too
+little; and repairs hold at FF with 14 ps of margin, 9 ps of it for the full detailed route that
+follows. The same sessions then list what is left on the extracted result.
+
 `flow/finish.tcl` places plain fillers of each
 Vt, and `make final` streams the GDS with KLayout.
 
