@@ -58,10 +58,10 @@ each row names the test or run that covers it.
      - Bench at the chosen P, and the same runs at the other P outside sign-off.
    * - R6
      - medium
-     - At P = 2 a frame takes about 18,400 cycles (1.8 times P = 1), and a full row needs 1.09 to 1.2
-       symbols a cycle on a bus that carries one.
-     - The specification states 1.8 times for one copy and about 112 Mbps for each copy in a full row,
-       bound by the bus.
+     - At P = 2 a frame takes 17,252 cycles at 12 iterations (1.88 times P = 1), and a full row needs about
+       1.17 symbols a cycle (20,160 / 17,252) on a bus that carries one.
+     - The specification states 17,252 cycles at 12 iterations, 1.88 times P = 1, for one copy and about
+       112 Mbps for each copy in a full row, bound by the bus.
      - Bench run ``workload`` at the chosen P; the README states the throughput and the row limit.
    * - R7
      - high

@@ -149,11 +149,11 @@ decoding. A buffer becomes free in the cycle after its decoding ends, before its
 Decoding of a frame starts in the cycle after its 1,260th symbol is taken, or when the previous frame's
 decoding ends if that is later. A frame of I iterations takes at least 2I x 1,324 and at most
 2I x 1,364 + 200 cycles to decode at P = 1 (2I x 694 and 2I x 734 + 200 at P = 2). The first decoded word
-is ready for an idle slot 11 cycles after the end of decoding. The rest follow at an average of at least one
-word every 3 cycles, each ready at most 5 cycles after the previous word went out, so with an idle outbound
-bus the last word of a frame leaves within 250 cycles of the end of decoding. When a frame's decoding ends
-while the previous frame's words are still leaving, its first word is ready 10 cycles after the previous
-frame's last word went out. With an idle outbound bus, frames whose first symbols are spaced at least as far
+is ready for an idle slot 11 cycles after the end of decoding. If the previous frame's words are still
+leaving then, it is ready at the latest 10 cycles after that frame's last word went out, or 11 cycles after
+the end of decoding if that is later. The rest follow at an average of at least one word every 3 cycles,
+each ready at most 5 cycles after the previous word went out, so with an idle outbound bus the last word of
+a frame leaves within 250 cycles of the end of decoding. With an idle outbound bus, frames whose first symbols are spaced at least as far
 apart as the table below gives are never discarded for want of a buffer. A third frame that starts while the
 first is decoding and the second is full is always discarded.
 

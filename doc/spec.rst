@@ -396,9 +396,8 @@ Frame status
 ------------
 
 Release 1.1 puts a frame status in bits 31:22 of word 78, which release 1.0 sends as 0 (see the interface
-specification, Frame status). It is made as a functional ECO on the routed release 1.0 database, with no
-change to the ports, the frame timing or the throughput. The release 1.0 RTL stays frozen, and make applies
-the change, one patch in eco/, to a copy under build/.
+specification, Frame status), with no change to the ports, the frame timing or the throughput. Release 1.1
+added it as a functional ECO on the release 1.0 database, and from release 1.2 the sources carry it.
 
 The state lives in ``tdec_frame_status``. The loader gives it a discard pulse for any of the three discard
 rows, a full pulse for each buffer, and the buffer of each readback with ``readback_start``.
@@ -419,7 +418,7 @@ rows, a full pulse for each buffer, and the buffer of each readback with ``readb
      - 10
      - the status of the buffer that the loader names, at readback start
 
-These 36 flops are on the ungated ``clk`` with enables, so the ECO adds no clock gate to the tree. Like every
+These 36 flops are on the ungated ``clk`` with enables, so they add no clock gate to the tree. Like every
 other flop they are scan flops on the 8 chains. Only the count has a reset. A buffer's status is written when
 its frame becomes full and the readback status at readback start, both after the last reset and before they
 are used. An assertion flags a discard and a full pulse in one cycle.
