@@ -385,3 +385,15 @@ standard cell but taps.
      - 60,826
      - 9,424.1
      - release-1.2
+   * - p1 release 1.2b
+     - 53917e6 (flow 2ac7057, RTL 182cdb4), sign-off at e121680
+     - the same layout rebuilt from an empty build folder with the sign-off view ECO stage; ``--record``
+       and ``--release``: SIGNOFF PASS
+     - +56.9
+     - 0
+     - +1.1
+     - 0
+     - 0 (router, sign-off routing, DRC, LVS)
+     - 60,908
+     - 9,431.8
+     - release-1.2

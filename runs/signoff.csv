@@ -1,17 +1,17 @@
 name,figure,value
 tdec,bench_frame_cycles,32348
-tdec,cell_area_um2,9424.1
+tdec,cell_area_um2,9431.82
 tdec,core_area_um2,34994.6
 tdec,die_area_um2,35834.4
 tdec,excepted_endpoints,0
 tdec,exceptions,2
-tdec,hold_slack_ns,-0.004681
+tdec,hold_slack_ns,0.001143
 tdec,period_ns,1.111
-tdec,power_mw,65.5781
-tdec,setup_slack_ns,0.077047
+tdec,power_mw,65.5573
+tdec,setup_slack_ns,0.056877
 tdec,synth_cells,55087
 tdec,timed_endpoints,53594
-tdec,wire_length_um,442189
+tdec,wire_length_um,442261
 tdec_eco,bench_frame_cycles,32348
 tdec_eco,cell_area_um2,9459.97
 tdec_eco,core_area_um2,35058.8
