@@ -7,7 +7,7 @@ its east edge, so the copies connect to each other by abutment and the top route
 The top supplies the clock, the reset, the scan ports and the channel number strap at the south edge of
 every copy, joins the supply straps on M9 and may route its own buses on M7 through the reserved bands.
 
-The top holds release 1.0, which is signed off. Figures come from run p1 release (commit deca53c, the
+The top holds release 1.0, which is signed off. Release 1.2 is signed off too and not yet handed off. Figures come from run p1 release (commit deca53c, the
 release 1.0 run) unless another run is named, and every figure on an SRAM path is an estimate because
 the SRAM models are typical-only (see Estimates).
 
@@ -31,9 +31,8 @@ Releases
      - not signed off (the ECO's goal on nets routed again)
    * - 1.2
      - no word of an abandoned frame after a one-cycle reset
-     - new run p1 release 1.2 (commit ec434fb)
-     - not signed off (hold at FF on one scan input path, clock slew on 8 pins, data slew on 16 pins,
-       SRAM clock lead under 40 ps at FF on 4 pins)
+     - run p1 release 1.2b (flow of commit 2ac7057, built at commit 53917e6)
+     - SIGNOFF PASS, also with ``--release`` (commit e121680)
 
 Release 1.0 and release 1.1 carry a fault in the output unit. After a reset in which ``rst_n`` is sampled
 at 0 in exactly one cycle, the first idle slot after the reset can carry the next word of the frame that
@@ -53,9 +52,9 @@ height follows the synthesized cell area, so release 1.2 is 240.0 by 149.31 um, 
 (0.27 um) less than the 149.58 um of releases 1.0 and 1.1, and its M9 straps end 0.27 um lower. A row of
 sixteen release 1.2 copies is 0.27 um less tall. The release 1.2 views pass the same checks as release 1.0's (see Views): the
 models are within 0.38 ps of the block at SS, TT and FF, the six standalone SDCs, the 93 pin pairs and
-the 10 M7 bands pass. The abutment hold of two release 1.2 copies is +73.3 ps at FF and +172.0 ps at SS
-(release 1.0: +124.4 and +258.8), so the top may clock a release 1.2 copy at most 73 ps later than its
-west neighbour (run p1 release 1.2, view checks at commit 7b3833d). Its 12,733 scan flops form five
+the 10 M7 bands pass. The abutment hold of two release 1.2 copies is +77.1 ps at FF and +176.6 ps at SS
+(release 1.0: +124.4 and +258.8), so the top may clock a release 1.2 copy at most 77 ps later than its
+west neighbour (run p1 release 1.2b, view checks at commit e121680). Its 12,733 scan flops form five
 chains of 1,592 and three of 1,591, and all eight flushed on its final netlist.
 
 Views

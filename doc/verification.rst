@@ -154,7 +154,7 @@ netlist would treat it. The script was seen to fail (``XPROP FAIL``) with an unk
 Mutants and coverage
 --------------------
 
-In the sign-off run of run p1 release 1.2 the bench reaches 100% of lines (1,059) and branches (331). Of the mutants drawn, 28 of 30 over all modules and 16 of 20 in control logic are caught, and one
+In the sign-off run of run p1 release 1.2b (commit e121680) the bench reaches 100% of lines (1,059) and branches (331). Of the mutants drawn, 28 of 30 over all modules and 16 of 20 in control logic are caught, and one
 more is proved equivalent by the command. Six survivors remain, the same six as in release 1.0. Each was
 simulated beside the original release 1.0 design on the same inputs, with every port and every memory write compared, including resets placed on
 chosen decode cycles. None changed anything at the ports, for these reasons.

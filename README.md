@@ -6,56 +6,54 @@ Hogfish-TDEC is the SCPPM turbo decoder of one receive channel of an optical gro
 decoded words into idle slots of a 38-bit outbound column bus. Sixteen abutted copies form a row. The block
 is hardened on ASAP7 at 900 MHz with eight SRAM macros.
 
-![Routed and filled layout of release 1.2 (run p1 release 1.2, commit ec434fb): frame buffers west, window and extrinsic SRAMs north, cells coloured by scan chain over the fill, reserved M7 bands in green](doc/final.png)
+![Routed and filled layout of release 1.2 (run p1 release 1.2b, commit 53917e6): frame buffers west, window and extrinsic SRAMs north, cells coloured by scan chain over the fill, reserved M7 bands in green](doc/final.png)
 
 | release | adds | layout | sign-off | one-cycle reset |
 | --- | --- | --- | --- | --- |
 | 1.0 | the decoder | run p1 release, commit deca53c | SIGNOFF PASS | **fault** |
 | 1.1 | frame status in word 78 | ECO on the release 1.0 database, run p1 eco | not signed off (the ECO's goal on nets routed again) | **fault** |
-| 1.2 | no word of an abandoned frame after a one-cycle reset | new run p1 release 1.2, commit ec434fb | **not signed off** (three sign-off checks and the project's SRAM clock lead, each on a few pins) | fixed |
+| 1.2 | no word of an abandoned frame after a one-cycle reset | run p1 release 1.2b, flow of commit 2ac7057 | SIGNOFF PASS, also with `--release` | fixed |
 
 Release 1.0 is the release that the top holds, and it carries the one-cycle reset fault (see Release
-1.0). Release 1.2 has the fix and the frame status, but its sign-off failed on hold at FF on one scan
-input path, clock slew at TT on 8 register clock pins and data slew at SS on 16 pins, all listed in
-signoff/pending with their causes, and the project's clock script found 4 SRAM clock pins under their
-40 ps lead at FF (runs/release-1.2.rst).
+1.0). Release 1.2 has the fix and the frame status and is signed off, but none of its views has been
+handed off yet (see Release 1.2).
 
 ## Targets and results
 
 Figures marked "sign-off" come from `signoff run signoff/tdec.toml --record` on the final database of
-run p1 release 1.2 (layout at commit ec434fb, sign-off at commit 7b3833d, runs/release-1.2.rst) and are
-recorded in runs/signoff.csv; the others from the project's own scripts and view checks on the same
-database. Paths through the SRAMs rest on their typical-only timing views, and power and drop on the
-specification's SRAM budgets, so those figures are estimates.
+run p1 release 1.2b (layout built at commit 53917e6, sign-off at commit e121680, runs/release-1.2.rst)
+and are recorded in runs/signoff.csv; the others from the project's own scripts and view checks on the
+same database at e121680. Paths through the SRAMs rest on their typical-only timing views, and power and
+drop on the specification's SRAM budgets, so those figures are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +77.0 ps in func at SS, +301.8 at TT, +358.1 at FF | sign-off, p1 release 1.2, 7b3833d |
-| hold | no negative slack at SS and FF, 8 ps uncertainty | **-4.7 ps at FF** on `scan_in[4]` to the first flop of chain 4, +0.7 at TT, +4.6 at SS (open) | sign-off, p1 release 1.2, 7b3833d |
-| scan shift | 100 MHz | +7,587.7 ps setup at SS; hold as in func | sign-off, p1 release 1.2, 7b3833d |
-| throughput | at most 33,600 cycles a frame at 12 iterations | 32,348 cycles (about 70 Mbps) | sign-off bench `workload`, p1 release 1.2, 7b3833d |
-| size | about 45,000 placed cells, at most 90,000 | 55,087 synthesized, 60,826 after routing without taps and fill | sign-off at 7b3833d and final stage at ec434fb, p1 release 1.2 |
-| utilization | 53% at the floorplan | 55.3% routed (cells and macros over the core) | final stage, p1 release 1.2, ec434fb |
-| outline | about 3:2, long side east-west | 240.0 x 149.31 um (1.61), 35,834 um2 | sign-off, p1 release 1.2, 7b3833d |
-| static drop | 2% per rail (block budget 1%) | 0.52% VDD, 0.52% VSS at 65.6 mW, estimate | sign-off `ir`, p1 release 1.2, 7b3833d |
-| clock insertion | at most 350 ps | 336.9 ps at SS, 266.6 at TT, 231.3 at FF; SRAM lead **+37.4** to +61.4 ps at FF, under 40 on 4 SRAM clock pins (open), estimate | `scripts/check_clock.tcl`, p1 release 1.2, 7b3833d |
-| column pins | east pin at its west partner's offset, layer and width | all 93 pairs match in the abstract and the database | `scripts/check_pins_lef.py`, p1 release 1.2, 7b3833d |
-| M7 reservation | one third of M7 tracks, 8 um bands at 24 um pitch | the abstract leaves all 10 bands open | `scripts/check_lef_bands.py`, p1 release 1.2, 7b3833d |
-| clock slew | sign-off limit 60 ps at TT | **69.6 ps** on 8 register clock pins of one leaf net (open) | sign-off `clocks`, p1 release 1.2, 7b3833d |
-| port register skew | within 5% of the period of the mean arrival | 38.9 ps at SS, 39.0 at TT, 39.5 at FF, limit 55.6 | sign-off `clocks`, p1 release 1.2, 7b3833d |
-| data slew | Liberty limit of 320 ps | **343.7 ps at SS** on 16 pins, 15 of them on one net (open); 302.4 ps at TT | sign-off `electrical`, p1 release 1.2, 7b3833d |
-| abutment hold | hold met between abutted copies | +73.3 ps at FF and +172.0 at SS with both copies clocked together, the skew the top may allow (release 1.0: +124.4 at FF) | `scripts/abutment_hold.tcl`, p1 release 1.2, 7b3833d |
-| routing | clean in DRC and LVS | router 0 markers; sign-off routing, DRC (72 of 360 windows) and LVS pass | sign-off, p1 release 1.2, 7b3833d |
-| RTL comparison | the final netlist equals the RTL | 6 of 6 items, every register proved | sign-off `rtl`, p1 release 1.2, 7b3833d |
-| timing models | Liberty at SS, TT and FF within 10 ps of the block | within 0.38 ps on every port at every corner | `scripts/check_models.tcl`, p1 release 1.2, 7b3833d |
-| standalone SDC | the hand-off SDCs stand alone | 6 files load without warnings, port slacks within 0.001 ps of the block's | `scripts/check_sdc_views.py`, p1 release 1.2, 7b3833d |
-| bench | every run passes on the RTL and netlists | 15 of 15 bench items, 24 of 24 gate-level items | sign-off `bench`, `gatesim`, p1 release 1.2, 7b3833d |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, p1 release 1.2, 7b3833d |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off `mutants`, p1 release 1.2, 7b3833d |
+| clock, setup | 900 MHz (1.111 ns) at SS, 5% OCV, 30 ps uncertainty | +56.9 ps in func at SS, +221.5 at TT, +306.7 at FF | sign-off, p1 release 1.2b, e121680 |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +1.1 ps at FF on a scan link in `u_window`, +11.5 at TT, +7.9 at SS | sign-off, p1 release 1.2b, e121680 |
+| scan shift | 100 MHz | +7,445.9 ps setup at SS; hold as in func | sign-off, p1 release 1.2b, e121680 |
+| throughput | at most 33,600 cycles a frame at 12 iterations | 32,348 cycles (about 70 Mbps) | sign-off bench `workload`, p1 release 1.2b, e121680 |
+| size | about 45,000 placed cells, at most 90,000 | 55,087 synthesized, 60,908 after routing without taps and fill | sign-off, p1 release 1.2b, e121680 |
+| utilization | 53% at the floorplan | 55.3% routed (cells and macros over the core) | sign-off, p1 release 1.2b, e121680 |
+| outline | about 3:2, long side east-west | 240.0 x 149.31 um (1.61), 35,834 um2 | sign-off, p1 release 1.2b, e121680 |
+| static drop | 2% per rail (block budget 1%) | 0.52% VDD, 0.52% VSS at 65.6 mW, estimate | sign-off `ir`, p1 release 1.2b, e121680 |
+| clock insertion | at most 350 ps | 337.3 ps at SS, 267.2 at TT, 229.5 at FF; SRAM lead +46.5 to +62.9 ps at FF against 40, estimate | `scripts/check_clock.tcl`, p1 release 1.2b, e121680 |
+| column pins | east pin at its west partner's offset, layer and width | all 93 pairs match in the abstract and the database | `scripts/check_pins_lef.py`, p1 release 1.2b, e121680 |
+| M7 reservation | one third of M7 tracks, 8 um bands at 24 um pitch | the abstract leaves all 10 bands open | `scripts/check_lef_bands.py`, p1 release 1.2b, e121680 |
+| clock slew | sign-off limit 60 ps at TT | 52.7 ps | sign-off `clocks`, p1 release 1.2b, e121680 |
+| port register skew | within 5% of the period of the mean arrival | 38.3 ps at SS, 38.6 at TT, 39.2 at FF, limit 55.6 | sign-off `clocks`, p1 release 1.2b, e121680 |
+| data slew | Liberty limit of 320 ps | 296.5 ps at SS, 258.1 at TT, 265.7 at FF | sign-off `electrical`, p1 release 1.2b, e121680 |
+| abutment hold | hold met between abutted copies | +77.1 ps at FF and +176.6 at SS with both copies clocked together, the skew the top may allow (release 1.0: +124.4 at FF) | `scripts/abutment_hold.tcl`, p1 release 1.2b, e121680 |
+| routing | clean in DRC and LVS | router 0 markers; sign-off routing, DRC and LVS pass | sign-off, p1 release 1.2b, e121680 |
+| RTL comparison | the final netlist equals the RTL | 6 of 6 items, every register proved | sign-off `rtl`, p1 release 1.2b, e121680 |
+| timing models | Liberty at SS, TT and FF within 10 ps of the block | within 0.38 ps on every port at every corner | `scripts/check_models.tcl`, p1 release 1.2b, e121680 |
+| standalone SDC | the hand-off SDCs stand alone | 6 files load without warnings, port slacks within 0.001 ps of the block's | `scripts/check_sdc_views.py`, p1 release 1.2b, e121680 |
+| bench | every run passes on the RTL and netlists | 15 of 15 bench items, 24 of 24 gate-level items | sign-off `bench`, `gatesim`, p1 release 1.2b, e121680 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage`, p1 release 1.2b, e121680 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | sign-off `mutants`, p1 release 1.2b, e121680 |
 
-The project's own scripts on the same database passed 5 of 6: scan flush of 8 chains (five of 1,592
-flops, three of 1,591), the four-state run, SLVT share (14.0%), floorplan and pins, and drop (0.52%
-against 1%). The clock script failed on the SRAM lead (runs/release-1.2.rst).
+The project's own scripts on the same database passed 6 of 6: scan flush of 8 chains (five of 1,592
+flops, three of 1,591), the four-state run, clock insertion and SRAM lead, SLVT share (14.0%), floorplan
+and pins, and drop (0.52% against 1%; run again once the sign-off report existed, runs/release-1.2.rst).
 
 At P = 2 the decoder would take 17,252 cycles a frame at 12 iterations (1.88 times P = 1), measured by
 the workload run at P = 2 (`tb/run.sh -p 2` at commit b570a3d) from first word to first word as at P = 1, and a full row
@@ -73,7 +71,7 @@ fault tests of the project's own checks, and `signoff run --early` on the placed
 runs its check on a deliberately bad input and passes only when the check fails with its own verdict line
 (the floorplan, SLVT share, scan flush, hold-shift and four-state checks). It ends with `N passed, N
 failed`. CI runs `.ci/run`, which installs what the checks need and calls it. A dry run of `.ci/run` on a
-clean clone of commit 8ead617 with an empty HOME and 8 threads passed 15 of 15 checks in 32 minutes.
+clean clone of commit dda07b7 with an empty HOME and 2 threads passed 15 of 15 checks in 20 minutes.
 
 ## Tools
 
@@ -110,10 +108,10 @@ clock insertion and SRAM lead on the routed database, SLVT share, floorplan and 
 drop against the block's 1% budget. The view checks run beside the sign-off run. Stages are rebuilt
 when the content of their inputs changes. It takes hours, so it stays out of CI.
 
-- Run p1 release 1.2 from an empty build folder: 2 h 17 min to the routed database on 12 threads, then
-  1 h 27 min for the ECO stage, input hold stage, fill and GDS and 17 min for the views on 14 threads
-  (commit ec434fb); the route stage and the ECO stage's full detailed route are most of it. The
-  sign-off run took 22 min beside the views (runs/release-1.2.rst).
+- Run p1 release 1.2b from an empty build folder: 2 h 32 min to the views, 12 threads to the routed
+  database and 14 after (commit 53917e6); the route stage (53 min) and the full detailed routes of the
+  ECO stage and the sign-off view ECO stage (37 min each) are most of it. The sign-off run took 15 min
+  on 8 threads beside a `--release` run on 6 (runs/release-1.2.rst).
 - Release 1.0 from an empty build folder took 5 h 48 min wall on 10 threads (`make signoff
   THREADS=10` on a clean clone of commit f94e997).
 
@@ -122,20 +120,20 @@ times two abutted copies flat for the hold margin between them.
 
 ## Release 1.2
 
-Release 1.2 is run p1 release 1.2: the RTL of commit 182cdb4 (release 1.1's RTL with the one-cycle
-reset fix) laid out by the flow of commit ec434fb from an empty build folder, with the input hold stage
-of release 1.1 now part of the flow. Nothing that builds the design has changed after ec434fb. The
-record is runs/release-1.2.rst.
+Release 1.2 is run p1 release 1.2b: the RTL of commit 182cdb4 (release 1.1's RTL with the one-cycle
+reset fix) laid out from an empty build folder by the flow of commit 2ac7057, on a clean clone of commit
+53917e6. Nothing that builds the design has changed after 2ac7057. The record is runs/release-1.2.rst.
 
-- Not signed off: `signoff run signoff/tdec.toml --record` at commit 7b3833d ended in SIGNOFF FAIL,
-  25 passed, with slack (hold at FF on `scan_in[4]`), clocks (slew at TT on 8 pins of one leaf net) and
-  electrical (slew at SS on 16 pins) failing. Bench, gate-level runs, equivalence, RTL comparison,
-  setup at every corner in both modes, routing, DRC and LVS passed.
-- Open, in signoff/pending: those three checks, each with its cause. The project's clock script also
-  fails: 4 SRAM clock pins lead the mean register arrival by 37.4 to 39.8 ps at FF (own scripts at
-  7b3833d on the run's database), against the 40 ps
-  that the SRAMs' input hold needs (estimate, typical-only SRAM views; sign-off's hold check of the SRAM
-  pins passed). Not run: `--release`, and an ECO for these items.
+- Signed off: `signoff run signoff/tdec.toml --record` at commit e121680 ended in SIGNOFF PASS with 28
+  checks passed, and `--release` on the same database in SIGNOFF PASS with 29; signoff/pending is empty.
+  The project's own scripts passed 6 of 6 and every view check with its fault test passed.
+- The flow's last two stages before fill are the input hold stage and the sign-off view ECO stage
+  (flow/README.md). The first layout of this RTL, run p1 release 1.2 (flow of commit ec434fb), had no
+  sign-off view ECO stage and failed sign-off on hold at FF, clock slew at TT and data slew at SS, each
+  on a few pins, and the SRAM clock lead of the project's clock script on 4 pins; the new stage repaired
+  all four on the same database.
+- Smallest margins: +1.1 ps of hold at FF on a scan link in `u_window`, and +56.9 ps of setup at SS on
+  the input path from `id[1]`, which carries hold buffers that the sign-off view ECO stage added.
 - Hand-off set: `make final` builds the GDS (build/flow/p1/final.gds) and `make views` the rest into
   build/flow/p1/views, from the final database: LEF abstract, netlists for timing and for LVS, SPEF,
   Liberty at SS, TT and FF, standalone SDC for `func` and `shift` at each corner, and the pin order;
@@ -177,16 +175,19 @@ Closed: specification, reference model, full RTL (runs/rtl-freeze.rst, with the 
 runs/rtl-comparison.rst and runs/release-1.2.rst), testbench, coverage and mutants, constraints by
 mode, the flow to a routed and filled GDS, the hand-off views with standalone SDC and their checks,
 integration notes (doc/integration.rst) and the project's own scripts on the routed block. Release 1.0
-is signed off; release 1.2 is not (see Release 1.2).
+and release 1.2 are signed off (see Release 1.0 and Release 1.2).
 
 Known weaknesses, listed rather than fixed:
 
-- Routing only the changed nets in the ECO stage did not converge, so the stage routes every net again
-  (75 min in run p1 release 1.2, commit ec434fb).
-- The flow times input hold at FF from a later reference register than sign-off (14.8 ps in run p1
-  release at deca53c, 28.3 ps in run p1 release 1.2 at ec434fb), so neither the ECO stage nor the input hold stage sees some
-  short input paths. That is the hold failure of release 1.2.
-- The ECO stage leaves a leaf clock net unsplit when one more stage would take its registers past
-  345 ps of insertion at SS, and no stage repairs data slew after the route stage. Those are the two
-  slew failures of release 1.2.
+- Routing only the changed nets in the ECO stage did not converge, so the ECO stage and the sign-off view
+  ECO stage each route every net again (37 min each in run p1 release 1.2b, commit 53917e6).
+- The flow's two-corner sessions time input hold at FF from a later reference register than sign-off
+  (28.3 ps later in run p1 release 1.2 at ec434fb), so the ECO stage and the input hold stage miss some
+  short input paths, and only the sign-off view ECO stage, which times one corner, repairs them. Its hold
+  repair at FF then slows those paths at SS: 20.1 ps of setup on the path from `id[1]` in run p1 release
+  1.2b.
+- The sign-off view ECO stage keeps 9 ps of hold margin for its full detailed route, and one scan link
+  lost 12.9 ps or more to it in run p1 release 1.2b, which leaves +1.1 ps at FF.
+- The sign-off view ECO stage times only the `func` mode; the `shift` mode's misses in run p1 release 1.2
+  were on the same pins as func, and the stage has run on that one database only.
 - The mutant survivors and the bench's weaknesses in doc/verification.rst.

@@ -19,7 +19,7 @@ database) changes. All sizes, margins and layer choices are in `flow/settings.tc
 | `make cts` | clock tree, clock slew repair, SRAM clock chains, scan order, repair | `cts.odb` | 5.5 min |
 | `make route` | pin access, global route, repair, detailed route | `route.odb`, `reports/route/` | 77 min on 10 threads |
 | `make eco` | extraction, clock slew, port register skew and hold repair on extracted parasitics, detailed routing of every net once a cell changed, extraction | `eco.odb`, `reports/eco/` | 4.5 min with nothing to repair, 69 to 73 min with a full detailed route (runs p1 final and p1 release, 10 threads) |
-| `make signoff_eco` | input hold swaps, the misses of sign-off's one-corner view found and repaired, detailed routing of every net, extraction | `held.odb`, `signoff_eco.odb`, `reports/signoff_eco/` | see runs/release-1.2.rst |
+| `make signoff_eco` | input hold swaps, the misses of sign-off's one-corner view found and repaired, detailed routing of every net, extraction | `held.odb`, `signoff_eco.odb`, `reports/signoff_eco/` | 42 min on 14 threads with a full detailed route (run p1 release 1.2b) |
 | `make final` | fill, final checks, netlist, DEF and GDS | `final.odb`, `final.v`, `final.gds` | 3 min |
 | `make views` | abstract, Liberty at SS, TT and FF, SPEF, netlists, pin order, standalone SDC per mode and corner | `views/` | 10 min |
 | `make check-views` | the abstract's M7 bands, east/west pins, standalone SDC, and the models against the block | pass or fail | |
