@@ -130,8 +130,8 @@ reset fix) laid out from an empty build folder by the flow of commit 2ac7057, on
 - The flow's last two stages before fill are the input hold stage and the sign-off view ECO stage
   (flow/README.md). The first layout of this RTL, run p1 release 1.2 (flow of commit ec434fb), had no
   sign-off view ECO stage and failed sign-off on hold at FF, clock slew at TT and data slew at SS, each
-  on a few pins, and the SRAM clock lead of the project's clock script on 4 pins; the new stage repaired
-  all four on the same database.
+  on a few pins, and the SRAM clock lead of the project's clock script on 4 pins. Run p1 release 1.2b
+  repeats that run up to the new stage, which repaired all four.
 - Smallest margins: +1.1 ps of hold at FF on a scan link in `u_window`, and +56.9 ps of setup at SS on
   the input path from `id[1]`, which carries hold buffers that the sign-off view ECO stage added.
 - Hand-off set: `make final` builds the GDS (build/flow/p1/final.gds) and `make views` the rest into
