@@ -53,7 +53,7 @@ drop on the specification's SRAM budgets, so those figures are estimates.
 
 The project's own scripts on the same database passed 6 of 6: scan flush of 8 chains (five of 1,592
 flops, three of 1,591), the four-state run, clock insertion and SRAM lead, SLVT share (14.0%), floorplan
-and pins, and drop (0.52% against 1%; run again once the sign-off report existed, runs/release-1.2.rst).
+and pins, and drop (0.52% against 1%; all at e121680, the drop check run again once the sign-off report existed, runs/release-1.2.rst).
 
 At P = 2 the decoder would take 17,252 cycles a frame at 12 iterations (1.88 times P = 1), measured by
 the workload run at P = 2 (`tb/run.sh -p 2` at commit b570a3d) from first word to first word as at P = 1, and a full row
@@ -71,7 +71,7 @@ fault tests of the project's own checks, and `signoff run --early` on the placed
 runs its check on a deliberately bad input and passes only when the check fails with its own verdict line
 (the floorplan, SLVT share, scan flush, hold-shift and four-state checks). It ends with `N passed, N
 failed`. CI runs `.ci/run`, which installs what the checks need and calls it. A dry run of `.ci/run` on a
-clean clone of commit dda07b7 with an empty HOME and 2 threads passed 15 of 15 checks in 20 minutes.
+clean clone of commit 12218ed with an empty HOME and 8 threads passed 15 of 15 checks in 15 minutes.
 
 ## Tools
 
@@ -132,8 +132,9 @@ reset fix) laid out from an empty build folder by the flow of commit 2ac7057, on
   sign-off view ECO stage and failed sign-off on hold at FF, clock slew at TT and data slew at SS, each
   on a few pins, and the SRAM clock lead of the project's clock script on 4 pins. Run p1 release 1.2b
   repeats that run up to the new stage, which repaired all four.
-- Smallest margins: +1.1 ps of hold at FF on a scan link in `u_window`, and +56.9 ps of setup at SS on
-  the input path from `id[1]`, which carries hold buffers that the sign-off view ECO stage added.
+- Smallest margins (sign-off at e121680): +1.1 ps of hold at FF on a scan link in `u_window`, and +56.9
+  ps of setup at SS on the input path from `id[1]`, which carries hold buffers that the sign-off view ECO
+  stage added.
 - Hand-off set: `make final` builds the GDS (build/flow/p1/final.gds) and `make views` the rest into
   build/flow/p1/views, from the final database: LEF abstract, netlists for timing and for LVS, SPEF,
   Liberty at SS, TT and FF, standalone SDC for `func` and `shift` at each corner, and the pin order;
@@ -185,9 +186,9 @@ Known weaknesses, listed rather than fixed:
   (28.3 ps later in run p1 release 1.2 at ec434fb), so the ECO stage and the input hold stage miss some
   short input paths, and only the sign-off view ECO stage, which times one corner, repairs them. Its hold
   repair at FF then slows those paths at SS: 20.1 ps of setup on the path from `id[1]` in run p1 release
-  1.2b.
+  1.2b (sign-off at e121680).
 - The sign-off view ECO stage keeps 9 ps of hold margin for its full detailed route, and one scan link
-  lost 12.9 ps or more to it in run p1 release 1.2b, which leaves +1.1 ps at FF.
+  lost 12.9 ps or more to it in run p1 release 1.2b, which leaves +1.1 ps at FF (sign-off at e121680).
 - The sign-off view ECO stage times only the `func` mode; the `shift` mode's misses in run p1 release 1.2
-  were on the same pins as func, and the stage has run on that one database only.
+  were on the same pins as func (sign-off at 7b3833d), and the stage has run on that one database only.
 - The mutant survivors and the bench's weaknesses in doc/verification.rst.
